@@ -15,11 +15,11 @@
 #   make clean LEVEL=osi_slice
 #
 # THREADS sets OpenROAD's thread count (8), so that runs repeat exactly;
-# DROUTE_THREADS (10) is the detailed router's, which takes most of a run.
+# DROUTE_THREADS (13) is the detailed router's, which takes most of a run.
 # DROUTE_END_ITER stops the detailed router after that iteration (counted
-# from 0). This pass stops it after iteration 1, which leaves a few
-# thousand violations on the slice (runs/07-slice-route.rst); 64 lets it run
-# to convergence.
+# from 0). At 64 it runs to convergence, and the ECO stage runs; the first
+# pass stopped it after iteration 1, which left a few thousand violations on
+# the slice (runs/08-slice-route.rst) and skipped the ECO.
 # INSERT_LANES overrides the RTL's default for the slice.
 #
 # A stage reruns when the content of what it reads changes, not its date.
@@ -30,8 +30,8 @@
 
 LEVEL ?= osi_slice
 THREADS ?= 8
-DROUTE_THREADS ?= 10
-DROUTE_END_ITER ?= 1
+DROUTE_THREADS ?= 13
+DROUTE_END_ITER ?= 64
 INSERT_LANES ?=
 
 SHELL := /bin/bash
@@ -119,12 +119,12 @@ build/$(1)/3_pdn.odb: build/$(1)/keys/pdn.key
 	$$(call run,$(1),openroad -no_init -exit flow/pdn.tcl,3_pdn)
 	@test -s $$@
 
-$(call key_rule,$(1),place,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_BLOCK_LIBS) flow/place.tcl flow/scan.tcl build/$(1)/3_pdn.odb)
+$(call key_rule,$(1),place,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_BLOCK_LIBS) flow/place.tcl flow/scan.tcl flow/fanout_tree.tcl build/$(1)/3_pdn.odb)
 build/$(1)/4_place.odb: build/$(1)/keys/place.key
 	$$(call run,$(1),openroad -no_init -exit flow/place.tcl,4_place)
 	@test -s $$@
 
-$(call key_rule,$(1),cts,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_BLOCK_LIBS) flow/cts.tcl $(if $(filter chondrite_osi,$(1)),flow/clock_trunk.tcl) build/$(1)/4_place.odb)
+$(call key_rule,$(1),cts,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_BLOCK_LIBS) flow/cts.tcl flow/clock_gate_split.tcl $(if $(filter chondrite_osi,$(1)),flow/clock_trunk.tcl) build/$(1)/4_place.odb)
 build/$(1)/5_1_cts.odb: build/$(1)/keys/cts.key
 	$$(call run,$(1),openroad -no_init -exit flow/cts.tcl,5_1_cts)
 	@test -s $$@

@@ -19,6 +19,11 @@ if {[info exists clock_trunk] && $clock_trunk} {
   # The top: trunks, taps and delay lines of our own (clock_trunk.tcl)
   source $flow_dir/clock_trunk.tcl
 } else {
+  if {[info exists clock_gate_split_span]} {
+    source $flow_dir/clock_gate_split.tcl
+    detailed_placement
+  }
+
   # SRAM and slice clock pins come off the net while the tree is built. Left
   # on it, the builder gives them a macro tree of their own: SRAMs came out
   # clocked well ahead of the flops that talk to them, and the top's slices

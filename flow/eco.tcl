@@ -43,13 +43,28 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$hold_miss} {
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 5
-}
 if {$setup_miss} {
   repair_timing -setup -repair_tns 100 -max_passes 20
 }
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+}
+
+# Cells that repair left alone stay where they are, so that only new and
+# resized cells move in legalizing and few nets lose their wires
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched {}
 foreach inst [$block getInsts] {
@@ -75,3 +90,10 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 write_db $build_dir/5_eco.odb
+
+# Slack after the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+tee -append -file $report_dir/eco_slack.rpt {puts "after the ECO"}
+tee -append -file $report_dir/eco_slack.rpt {report_worst_slack -max -digits 1}
+tee -append -file $report_dir/eco_slack.rpt {report_worst_slack -min -digits 1}
+tee -append -file $report_dir/eco_slack.rpt {report_tns -digits 1}

@@ -55,6 +55,10 @@ set placement_padding {-right 1}
 # read up to 128 ps of slew at TT on the placed slice, against 60 ps
 set clock_cluster_diameter 30
 
+# Clock gates whose registers spread further than this (width plus height
+# of their box) are copied once per group of registers
+set clock_gate_split_span 60.0
+
 # Cell count, excluding taps
 set cell_estimate 24000
 set cell_ceiling 48000

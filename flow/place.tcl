@@ -28,6 +28,7 @@ if {$global_only} {
 }
 
 source $flow_dir/scan.tcl
+source $flow_dir/fanout_tree.tcl
 global_connect
 elapsed scan
 

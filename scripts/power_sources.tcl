@@ -178,7 +178,12 @@ if {$level eq "chondrite_osi"} {
 puts $file {[power]}
 puts $file {mode = "func"}
 puts $file {corner = "TT"}
-puts $file {workload = "test=workload,seed=1"}
+if {$level eq "chondrite_osi"} {
+  # The register clock stays at its signed-off 8 ns
+  puts $file {workload = "test=workload,seed=1,slow_registers=1"}
+} else {
+  puts $file {workload = "test=workload,seed=1"}
+}
 puts $file {from_ns = "virus_start_ns"}
 puts $file {to_ns = "virus_end_ns"}
 puts $file ""

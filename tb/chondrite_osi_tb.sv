@@ -2173,6 +2173,7 @@ module chondrite_osi_tb;
     for (int k = 0; k < SLICES; k++) window_beats[k] = 0;
     reg_busy = 0;
     no_fast_registers = 0;
+    void'($value$plusargs("slow_registers=%d", no_fast_registers));
     reg_phase = 0;
     last_aborted = 0;
     reg_timeout = 20000;

@@ -178,7 +178,12 @@ Each run is one entry of the bench's plusargs in design.json.
        that every queue fills and drops IVs, then ``iv_ready`` high 70% of
        the time. Tags back to back, a late tag followed by timely ones on two
        channels, and a channel that runs its first multiframes without a key
-       before its switchover.
+       before its switchover. Then, after a core reset, all 64 channels of
+       slice 0 are walked through the counts: owed up to 7 and held there,
+       stale to 6 by missing tags and to 7 by a disable, a stale tag decided
+       in the cycle of a swap, the held tags returned as late, written and
+       duplicate, and tags placed at offsets 0, 1 and 2. ``+corrupt=walk``
+       damages the walk's own check.
      - Tags; Counter blocks; Key switchover
      - R2
 

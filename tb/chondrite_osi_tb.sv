@@ -2016,6 +2016,112 @@ module chondrite_osi_tb;
     wait_cycles(LOOKAHEAD + MAX_LATENCY + 40);
     for (int k = 0; k < SLICES; k++) read_counters(k);
     for (int k = 0; k < SLICES; k++) check_reg(slice_address(k, REG_CHANNEL + 12'(4 * 44)));
+    walk_counts();
+  endtask
+
+  // Owed and stale counts through their range on all 64 channels of slice 0.
+  // Nine multiframes pass with the engine holding every tag, so owed climbs
+  // to 7 and stops there, and stale follows one behind with each missing
+  // tag. On the odd channels one tag comes back in the meantime, as a stale
+  // tag decided in the cycle of a swap. The even channels are then disabled
+  // with seven tags owed, and the held tags come back with no beats running:
+  // the stale ones count late, one tag of each odd channel is written, and
+  // the rest are duplicates. The odd channels are disabled after that, and
+  // every channel is keyed and enabled again for three multiframes with
+  // timely tags, which place a tag byte in lane 23 of each overhead beat at
+  // offsets 0, 1 and 2.
+  task automatic walk_counts();
+    bit [127:0] oh;
+    bit [127:0] tag;
+    int base [CHANNELS];
+    osi_slice_model m;
+    core_reset(18, 0.33);
+    wait_cycles(6);
+
+    spread_profile(16, 0, insert_cap(), oh, tag);
+    for (int b = 0; b < 4; b++) begin
+      oh[32 * b + 23] = 0;
+      tag[32 * b + 23] = 1;
+    end
+    write_profile(0, 2, oh, tag, an_setting(1, 16));
+    write_reg(ks_address(0, 1), 32'(rng.next()));
+    for (int c = 0; c < CHANNELS; c++) begin
+      key_enable(c, 1'(c % 2));
+      engine[0].policy[c] = POLICY_KEEP;
+      engine[0].delay_mode[c] = DELAY_MIN;
+      traffic[0].just_mode[c] = JUST_CYCLE;
+      traffic[0].just_value[c] = 2'(c % 3);
+    end
+
+    // Channels start in different rounds of the beat rotation, so that no
+    // more than one multiframe start falls in any five cycles and the IV
+    // queue never fills.
+    traffic[0].use_channels(0, CHANNELS, 5);
+    for (int c = 0; c < CHANNELS; c++) traffic[0].position[c] = c % 5;
+    traffic[0].mode = TRAFFIC_ROUND;
+    traffic[0].valid_permille = 1000;
+    engine[0].ready_mode = READY_HIGH;
+    engine[0].spacing = 1;
+    m = board[0].model();
+    for (int c = 0; c < CHANNELS; c++) base[c] = m.swaps[c];
+
+    // Nine multiframe starts. The odd channels' tag at the fifth swap is sent
+    // two cycles after the swap beat, which puts its decision in the swap's
+    // cycle, and stale stays at 3. The even channels skip it, because their
+    // disable below sets stale again and would hide a wrong count.
+    traffic_on(0);
+    wait_cycles(CHANNELS * 50 + LOOKAHEAD);
+    for (int c = 1; c < CHANNELS; c += 2) engine[0].time_held(c, base[c] + 5, 2);
+    wait_cycles(CHANNELS * 115);
+    wait_quiet();
+    wait_cycles(MAX_LATENCY + 4 * GUARD);
+    m = board[0].model();
+    for (int c = 0; c < CHANNELS; c++) begin
+      int held = engine[0].jobs[c].size();
+      if (held != 9 - c % 2 || m.owed[c] != 7 || m.stale[c] != 6 || corrupt_now("walk")) begin
+        osi_log::error($sformatf("walk: channel %0d holds %0d tags with owed %0d and stale %0d, expected %0d, 7 and 6",
+                                 c, held, m.owed[c], m.stale[c], 9 - c % 2));
+      end
+    end
+    read_counters(0);
+
+    // even channels disabled with seven tags owed, then the held tags back
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      disable_channel(0, c, 2);
+      key_enable(c, 1'(c % 4 == 0));
+    end
+    for (int c = 0; c < CHANNELS; c++) engine[0].release_held(c);
+    while ((engine[0].queued > 0 || engine[0].valid) && cycle < max_cycles) wait_cycles(8);
+    wait_cycles(4 * GUARD);
+    m = board[0].model();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (m.owed[c] != 0 || m.stale[c] != 0) begin
+        osi_log::error($sformatf("walk: channel %0d left with owed %0d and stale %0d", c, m.owed[c], m.stale[c]));
+      end
+    end
+    read_counters(0);
+    for (int c = 0; c < CHANNELS; c++) check_reg(slice_address(0, REG_CHANNEL + 12'(4 * c)));
+
+    // odd channels disabled with a tag arrived
+    for (int c = 1; c < CHANNELS; c += 2) begin
+      disable_channel(0, c, 2);
+      key_enable(c, 1'(c % 4 == 1));
+    end
+
+    // timely tags, placed from the third multiframe on
+    for (int c = 0; c < CHANNELS; c++) engine[0].policy[c] = POLICY_NORMAL;
+    traffic_on(0);
+    wait_cycles(CHANNELS * 52 + LOOKAHEAD);
+    traffic_off();
+    wait_cycles(LOOKAHEAD + MAX_LATENCY + 40);
+    read_counters(0);
+  endtask
+
+  // a disabled channel of slice 0 keyed at once, then enabled on profile 2
+  task automatic key_enable(input int c, input bit assoc);
+    write_reg(ks_address(0, 0), 32'(rng.next()));
+    request_switchover(0, c, assoc);
+    enable_channel(0, c, 2);
   endtask
 
   // after the first reset from a random start

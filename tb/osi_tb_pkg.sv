@@ -1895,6 +1895,7 @@ package osi_tb_pkg;
   localparam int POLICY_DIRECTED = 5;
   localparam int POLICY_HOLD = 6;
   localparam int POLICY_LATE_ONCE = 7;
+  localparam int POLICY_KEEP = 8;
 
   localparam int DELAY_SPAN = 0;
   localparam int DELAY_MIN = 1;
@@ -1974,6 +1975,18 @@ package osi_tb_pkg;
       end
     endfunction
 
+    // The oldest held tag is sent a number of cycles after the given swap of
+    // its channel, counted as the model counts swaps. A directed tag is
+    // timed from swap number swaps + 2, hence the two taken off.
+    function void time_held(int c, int swap, int offset);
+      if (jobs[c].size() == 0 || jobs[c][0].policy != POLICY_HOLD) return;
+      jobs[c][0].policy = POLICY_DIRECTED;
+      jobs[c][0].swaps = swap - 2;
+      jobs[c][0].delta = offset;
+      jobs[c][0].scheduled = 0;
+      directed_queued++;
+    endfunction
+
     function bit holding(int c);
       foreach (jobs[c][j]) if (jobs[c][j].policy == POLICY_HOLD) return 1;
       return 0;
@@ -1992,6 +2005,7 @@ package osi_tb_pkg;
         directed_queued++;
       end
       if (policy[c] == POLICY_HOLD) policy[c] = POLICY_NORMAL;
+      if (policy[c] == POLICY_KEEP) job.policy = POLICY_HOLD;
       if (policy[c] == POLICY_LATE_ONCE) begin
         job.policy = POLICY_LATE;
         policy[c] = POLICY_NORMAL;

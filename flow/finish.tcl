@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$block findNet [$bterm getName]]
   if {$net ne "NULL" && $net ne [$bterm getNet]} {
-    puts "net [$net getName] is not on its port, renamed [$net getName]_tie"
-    $net rename "[$net getName]_tie"
+    # Brackets inside a name read as a bus bit in SPEF, so they become underscores
+    set name [string map {[ _ ] _} [$net getName]]_tie
+    puts "net [$net getName] is not on its port, renamed $name"
+    $net rename $name
   }
 }
 

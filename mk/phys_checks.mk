@@ -7,8 +7,9 @@
 #   make check-clock-slew       slew on every clock tree pin, each level, corner and mode
 #   make check-phys-faults      each of these fails on a damaged input
 #
-# They read the final data: each level's signoff output folder (layout/final.v
-# and parasitics/CORNER.spef) and build/LEVEL/6_final.odb. PHYS_DATA=placed
+# They read the final data: build/LEVEL/6_final.odb, its netlist written into
+# build/phys_checks/final/LEVEL, and the extracted parasitics/CORNER.spef of the
+# level's signoff output folder. PHYS_DATA=placed
 # reads checkpoints before routing instead (4_place unless PHYS_SLICE_STAGE
 # and PHYS_TOP_STAGE name others, such as 5_cts), with netlists and estimated
 # parasitics written from them into build/phys_checks/STAGE. Each check writes its
@@ -38,8 +39,8 @@ PHYS_TOP_OUT ?= $(PHYS_BUILD)/$(PHYS_TOP_STAGE)/chondrite_osi
 else
 PHYS_SLICE_ODB ?= build/osi_slice/6_final.odb
 PHYS_TOP_ODB ?= build/chondrite_osi/6_final.odb
-PHYS_SLICE_OUT ?= build/signoff/osi_slice
-PHYS_TOP_OUT ?= build/signoff/chondrite_osi
+PHYS_SLICE_OUT ?= $(PHYS_BUILD)/final/osi_slice
+PHYS_TOP_OUT ?= $(PHYS_BUILD)/final/chondrite_osi
 endif
 PHYS_SLICE_LIBS ?= build/osi_slice/views
 PHYS_FAULT_SLICE_ODB ?= build/osi_slice/4_place.odb
@@ -58,6 +59,21 @@ define phys_placed
 	    > $(PHYS_BUILD)/logs/$(2)_$(1).log 2>&1 || \
 	    { tail -n 20 $(PHYS_BUILD)/logs/$(2)_$(1).log; exit 1; }; \
 	fi
+endef
+
+# Netlist of a routed level beside its signoff run's extracted parasitics,
+# which the run keeps while it empties its layout folder; $(1) level
+define phys_final
+	@echo "[$(1)] netlist from build/$(1)/6_final.odb"
+	@mkdir -p $(PHYS_BUILD)/logs $(PHYS_BUILD)/final/$(1)
+	@test -s build/signoff/$(1)/parasitics/SS.spef || \
+	  { echo "no parasitics in build/signoff/$(1): run signoff on the level first"; exit 1; }
+	@LEVEL=$(1) BUILD_DIR=$(PHYS_BUILD) THREADS=$(PHYS_THREADS) SLICE_VIEWS=$(PHYS_SLICE_LIBS) \
+	  ODB=build/$(1)/6_final.odb OUT=$(PHYS_BUILD)/final/$(1) NETLIST_ONLY=1 \
+	  openroad -no_init -exit scripts/flat_timing_inputs.tcl < /dev/null \
+	  > $(PHYS_BUILD)/logs/final_$(1).log 2>&1 || \
+	  { tail -n 20 $(PHYS_BUILD)/logs/final_$(1).log; exit 1; }
+	@ln -sfn $(abspath build/signoff/$(1)/parasitics) $(PHYS_BUILD)/final/$(1)/parasitics
 endef
 
 # Runs one check session; $(1) report, $(2) log, $(3) command with its
@@ -82,6 +98,8 @@ phys_flat_reports = $(foreach corner,$(PHYS_CORNERS),$(PHYS_CHECKS)/flat_timing_
 
 check-flat:
 	@mkdir -p $(PHYS_BUILD)/flat $(PHYS_CHECKS)
+	$(if $(filter final,$(PHYS_DATA)),$(call phys_final,osi_slice))
+	$(if $(filter final,$(PHYS_DATA)),$(call phys_final,chondrite_osi))
 	$(if $(filter placed,$(PHYS_DATA)),$(call phys_placed,osi_slice,$(PHYS_SLICE_STAGE)))
 	$(if $(filter placed,$(PHYS_DATA)),$(call phys_placed,chondrite_osi,$(PHYS_TOP_STAGE)))
 	@ulimit -v $$(( $(PHYS_MEMORY_GB) * 1048576 )); \
@@ -126,6 +144,8 @@ phys_slew_reports = $(foreach level,osi_slice chondrite_osi,$(foreach corner,$(P
 
 check-clock-slew:
 	@mkdir -p $(PHYS_BUILD)/clock_slew $(PHYS_CHECKS)
+	$(if $(filter final,$(PHYS_DATA)),$(call phys_final,osi_slice))
+	$(if $(filter final,$(PHYS_DATA)),$(call phys_final,chondrite_osi))
 	$(if $(filter placed,$(PHYS_DATA)),$(call phys_placed,osi_slice,$(PHYS_SLICE_STAGE)))
 	$(if $(filter placed,$(PHYS_DATA)),$(call phys_placed,chondrite_osi,$(PHYS_TOP_STAGE)))
 	@for level in osi_slice chondrite_osi; do \

@@ -1,6 +1,8 @@
 # Netlist and estimated parasitics of a placed level, laid out as signoff's
 # output folder (layout/final.v, parasitics/SS.spef and so on), so that the
-# flat timing and clock slew checks can run before the routed data exist
+# flat timing and clock slew checks can run before the routed data exist.
+# With NETLIST_ONLY set it writes the netlist of a routed level alone, since
+# signoff keeps its extracted parasitics but not its netlist.
 #   openroad -no_init -exit scripts/flat_timing_inputs.tcl
 # Environment: LEVEL, BUILD_DIR, SLICE_VIEWS, ODB, OUT, THREADS
 
@@ -31,8 +33,14 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-file mkdir $::env(OUT)/layout $::env(OUT)/parasitics
+file mkdir $::env(OUT)/layout
 write_verilog -remove_cells $physical $::env(OUT)/layout/final.v
+
+# Routed data take the extracted parasitics of the level's signoff run
+if {[info exists ::env(NETLIST_ONLY)] && $::env(NETLIST_ONLY)} {
+  exit
+}
+file mkdir $::env(OUT)/parasitics
 
 # The platform gives one set of wire resistance and capacitance, so the
 # estimate is the same at every corner

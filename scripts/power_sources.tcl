@@ -180,7 +180,7 @@ puts $file {mode = "func"}
 puts $file {corner = "TT"}
 if {$level eq "chondrite_osi"} {
   # The register clock stays at its signed-off 8 ns
-  puts $file {workload = "test=workload,seed=1,slow_registers=1"}
+  puts $file {workload = "test=workload,seed=1 +slow_registers=1"}
 } else {
   puts $file {workload = "test=workload,seed=1"}
 }

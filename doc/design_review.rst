@@ -82,8 +82,10 @@ First review
      - minor
      - Latest arrivals of 260 ps at the top and 280 ps in the slice, 567 ps
        with the derate.
-     - ``make check-flat`` (scripts/flat_timing.tcl) on the final layouts
-       (not run yet: the top has no clock tree)
+     - ``make check-flat`` (scripts/flat_timing.tcl) on the first pass's
+       final layouts: insertion delay 941.9, 785.9 and 701.4 ps at SS, TT
+       and FF against 600 ps, skew 375 ps against 100 ps, so the finding
+       stands and the cap is missed (runs/12)
    * - R9
      - Two tag buffers do not fit above a template centred at mid-height.
      - minor

@@ -230,3 +230,36 @@ the numbered files in this folder.
      - not run
      - 
      - misses on scan hops, which the flow times at the core period
+   * - top route (10)
+     - chondrite_osi
+     - RTL of da9e75a, flow of 76db1d2
+     - detailed route, iteration 1; finishing
+     - -115.9
+     - -1,402
+     - -130.0 (FF)
+     - 0
+     - 1,413 after iteration 1
+     - 
+     - finishing stage's own timing
+   * - sign-off, both levels (12)
+     - osi_slice, chondrite_osi
+     - RTL of da9e75a; flows of 890471e and 76db1d2
+     - signoff run, SIGNOFF FAIL at both
+     - slice -54.0, top -115.9
+     - slice -4,642, top -359
+     - slice -19.2, top -125.5 (FF)
+     - 0
+     - slice 2,071 router, 55 DRC, 91 shorts; top 631 router, 240 DRC, 30 shorts
+     - 
+     - flat insertion delay 941.9 ps at SS
+   * - gate split, test trees (11)
+     - osi_slice
+     - RTL of da9e75a, flow of 368e84e
+     - detailed route, stopped in iteration 3
+     - -28.5 at global route
+     - -670 at global route
+     - +7.9 after hold repair
+     - 0
+     - 1,870 after iteration 2
+     - 
+     - clock skew 88 ps at the tree stage

@@ -19,57 +19,58 @@ with the M9 power straps under the bump columns.
 
 ## Status
 
-The design is **not signed off**. This is the first pass from RTL to GDS at
-both levels, and its layouts are dirty on purpose: the detailed router is
-stopped after its second iteration (`DROUTE_END_ITER = 1`), since a run to
-convergence took longer than this pass allowed, and the ECO stage is skipped
-on such a layout. Open items stand in signoff/pending, each with its
-figure.
+The design is **not signed off**. Both levels have been taken from RTL to
+GDS once, with `signoff run` verdicts on each, and their layouts are dirty
+on purpose: the detailed router was stopped after its second iteration and
+no ECO ran. Open items stand in signoff/pending, each with its figure. A
+second pass, with the flow of commit 368e84e (buffer trees for the test
+controls, clock gates split by location, the router run to convergence and
+an ECO), is on its way and is not yet in these figures.
 
-- Slice (`osi_slice`): RTL to GDS, hand-off views and a full `signoff run`
-  (SIGNOFF FAIL; flow of commit 890471e, runs/09). Passed: lock, design,
-  bench, coverage, size, placement, grid, macros, parasitics, corners,
-  crossings, constrained, exceptions, sdc, equivalence, rtl, power, goals.
-  Failed: routing (2,071 violations left by the router), drc (55 markers),
-  lvs (91 shorts), slack (setup -54 ps at SS, hold -19 ps at FF), clocks
-  (clock slew 200 ps, port skew 73 ps), electrical (scan_en has no buffer
-  tree), ir (1.50% against 0.5%), mutants (control 55% at the slice's own
-  draw), structure (three unread inputs, allowed since), record, and
-  gatesim, whose cause was the bench's reset stimulus: with the bench of
-  bdc8235 all 24 gate-level runs pass.
-- Top (`chondrite_osi`): clock trunk of our own (runs/07), routed to 1,413
-  violations after iteration 1, finished with fill, GDS and views (runs/10;
-  SS setup -83.3 ps, hold -18.7 ps at SS on the finishing stage's own
-  timing). Its first sign-off run stopped on net names that Verilog cannot
-  hold (runs/09); the finishing stage renames them now (commit 76db1d2).
-  The repeated full run passed lock, size, design, equivalence, rtl,
-  crossings, bench, coverage and gatesim, and failed structure on a wrong
-  [[allow]] list (mended since), before it was stopped with the session:
-  the top has no verdict yet.
-- RTL freeze: the RTL is frozen at commit da9e75a (doc/spec.rst). The one
-  gate-level failure of this pass was the bench's, not the RTL's (runs/09).
+- Slice (`osi_slice`), layout of the flow of 890471e (runs/08): SIGNOFF
+  FAIL, 20 checks passed; open under pending rows: routing (2,071 router
+  violations), drc (55 markers), lvs (91 shorts), slack (setup -54 ps at
+  SS, hold -19 ps at FF), clocks (clock slew 200 ps against 60, port skew
+  73 ps), electrical (no buffer tree on `scan_en`), ir (1.50% against
+  0.5%) and mutants; record failed only on its stale pending row (runs/12).
+  With the bench of 019c126 the slice's own mutant draw is caught in full
+  (20 of 20 in control, 30 of 30 in all).
+- Top (`chondrite_osi`), layout of the flow of 76db1d2 (runs/10): SIGNOFF
+  FAIL, 19 checks passed (among them equivalence, bench, coverage, 24
+  gate-level runs, mutants 30 of 30, crossings, exceptions and sdc);
+  failed: routing (631 violations and 30 shorts), drc (240 markers), lvs
+  (28 shorts), slack (setup -116 ps on scan hops, hold -125 ps at FF into
+  the slice pins), clocks (slew 314 ps, port skew 96 ps), electrical
+  (`scan_en` unbuffered), macros (the top holds the slice abstract of the
+  tree stage), power (the workload ran `reg_clk` at 1 ns; mended in
+  14973d9), ir (not run without the power) and levels (runs/12). Each
+  stands in signoff/pending.
+- Flat timing across the hierarchy (`make check-flat`, R8): insertion delay
+  941.9 ps at SS against 600 ps, skew 375 ps against 100 ps, flat setup
+  -421.5 ps and hold -92.6 ps at SS without pessimism removal (runs/12).
+  The insertion delay cannot be met without changes at both levels; the
+  causes and the options are in runs/12.
+- RTL freeze: the RTL is frozen at commit da9e75a (doc/spec.rst).
 - CI (`.ci/run`, which calls `make ci`) passed at commit 2fcfa1c in
-  1,447 s, on a machine shared with the top's sign-off run (875 s at
-  84fd783 on a quieter one).
+  1,447 s.
 
 Figures and the runs that made them:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice -54 ps (348 endpoints, TNS -4.6 ns, from core_rst_n into the channel registers); TT +115 ps, FF +181 ps | slice signoff run, flow of 890471e |
-| hold, SS, TT and FF | slack >= 0 | slice -6, -12, -19 ps (1, 6, 39 endpoints) | slice signoff run |
-| slice clock arrival at SS | about 280 ps | mean 281 ps, skew 119 ps | slice signoff run |
-| top clock | 260 ps to slice pins, top flops balanced to slice flops | with placement parasitics at SS: slice pins 513 ps (mean), top register groups' means 745 to 785 ps against the slices' 760 ps | runs/07 |
-| insertion delay, skew across levels | 600 ps, 100 ps | not measured yet (reads the top's sign-off output); the placement estimate puts the slices' flops near 760 ps | `make check-flat` |
-| clock slew | 60 ps at TT | slice 200.5 ps, 62 of 7,846 clock pins over | slice signoff run |
-| detailed routing | no violations | slice 2,071 after iteration 1 | runs/08 |
-| DRC, LVS | no class beyond a stock block's | slice 55 markers in M4, V3 and V4 rules (38 of 189 windows), 91 shorts | slice signoff run |
-| static IR drop | 0.5% slice, 1.9% top | slice 1.50% VDD, 1.44% VSS, at the SRAMs' pins (runs/images/osi_slice_ir.png) | slice signoff run |
-| power, virus workload at TT | estimate 30 mW per slice | 60.7 mW, of which 38.9 mW the SRAMs | slice signoff run |
+| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice -54 ps (348 endpoints, from core_rst_n into the channel registers); top -115.9 ps on scan hops timed in func | signoff runs of runs/12 |
+| hold, SS, TT and FF | slack >= 0 | slice -6, -12, -19 ps; top -60, -97, -125 ps (3,343 endpoints at FF, most into the slice pins) | signoff runs of runs/12 |
+| insertion delay, skew across levels | 600 ps, 100 ps | 941.9 ps, 375.4 ps at SS | `make check-flat`, runs/12 |
+| slice clock arrival at SS | about 280 ps | first pass: mean 281 ps, skew 119 ps; with the gate split, 291 ps and 88 ps at the tree stage | slice signoff run; runs/11 |
+| clock slew | 60 ps at TT | slice 200.5 ps (62 of 7,846 pins); top 314 ps (84 of 10,385 pins) | signoff runs of runs/12 |
+| detailed routing | no violations | slice 2,071, top 1,413 after iteration 1 | runs/08, runs/10 |
+| DRC, LVS | no class beyond a stock block's | slice 55 markers, 91 shorts; top 240 markers in the 459 of 2,291 windows drawn, 28 shorts | signoff runs of runs/12 |
+| static IR drop | 0.5% slice, 1.9% top | slice 1.50% VDD, 1.44% VSS, at the register files' pins; top not measured yet | slice signoff run |
+| power, virus workload at TT | estimate 30 mW per slice | slice 60.7 mW, of which 38.9 mW the SRAMs | slice signoff run |
 | throughput | one beat per cycle per slice | 1000 per mille | slice signoff run |
 | latency, ingress to egress | at most 12 cycles | 10 cycles | slice signoff run |
-| mutants caught | 26 of 30, 14 of 20 in control | top: 30 of 30, 20 of 20; slice's own draw: 27 of 30, 11 of 20 | signoff at the top on the bench of cf086f8; slice signoff run |
-| line and branch coverage | 90% | top 99.7%, 99.6%; slice 99.6%, 99.4% | same runs |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; slice's own draw 30 of 30, 20 of 20 | top signoff run; `--only bench,coverage,mutants` on the bench of 019c126 |
+| line and branch coverage | 90% | top 99.7%, 99.6%; slice 99.6%, 99.4% | signoff runs |
 | slice cells | about 24,000 (ceiling 48,000) | 38,114 synthesized, 42,887 placed | slice signoff run |
 | slice outline | about 2.5 : 1 at 54% | 82.944 x 207.36 um, 53.8%, aspect 2.50 | `make check-utilization` on the final slice |
 | channels between slices | at most 12 um | 10.368 um | `make check-channels` on the final top |
@@ -77,13 +78,9 @@ Figures and the runs that made them:
 | scan chains | every chain shifts | slice: 4 chains, all 7,846 scan flops shift on the final netlist; top: all 40 chains, 73,147 scan flops with the slices' | `make check-scan-*` |
 | control outputs after reset | never unknown | both levels pass on their final netlists | `make check-reset-*` |
 
-The slice's signoff run started while the bench was being extended for the
-three surviving mutants, so its bench, coverage, gate-level and power checks
-read the bench as it stood then; the bench as committed in cf086f8 passed
-bench, coverage and mutants at the top in a run of its own. The slice's
-power and IR use the workload window of that run; the committed workload's
-profiles (lane sweeps for the mutants) differ, so those two figures need a
-run on the committed bench.
+The signoff runs of runs/12 ran on the checkout of 6d581b8 with the pending
+rows of 14973d9, and their figures are in runs/signoff.csv. The own checks
+(`make check-*`) ran on the same layouts.
 
 ## Tools
 

@@ -65,7 +65,12 @@ The insertion delay is still far from the specification's. Each buffer
 stage costs about 30 ps at SS, and the slice's deepest path has nine stages
 from the pin: the root buffer, three levels of the builder's tree, a leaf, a
 clock gate, a single-fanout buffer that the builder puts behind each gate,
-and two levels below it. A shorter tree needs fewer levels above the gates,
+and two levels below it. A trial on the split tree that removed the
+single-fanout buffer behind each of 152 gates and gave the gates the
+ICGx3 or ICGx5 master moved the mean arrival from 292 to 289 or 285 ps and
+the latest from 320 to 316 ps, so that buffer is not where the time goes:
+even the earliest flop arrives at 258 ps, after four levels of the
+builder's tree above the gates. A shorter tree needs fewer levels there,
 which the builder does not offer, or a trunk of our own as at the top.
 
 Route

@@ -152,3 +152,21 @@ has nine stages of about 30 ps on its longest path, where the gate split of
 runs/11 already takes off 22 ps. The pin's edge is set by the plan's
 floorplan, so that change is a plan change; none of the three is tried
 yet.
+
+A first trial of the second point, on the top placed with the flow of
+368e84e and the slice views of its tree stage, built the trunk three ways
+and read the slice pins at SS with placement parasitics (TREE_ONLY runs of
+the tree stage, after four rounds of delay lines):
+
+=========================================  ==============  ===============
+trunk                                      slice pins      slices' flops
+=========================================  ==============  ===============
+BUFx12, at most 120 um apart (as built)    512.2 ps        749.9 ps
+BUFx16f, at most 200 um apart              457.0 ps        694.7 ps
+BUFx24, at most 200 um apart               489.4 ps        727.1 ps
+=========================================  ==============  ===============
+
+The wider spacing with BUFx16f gains 55 ps, which is far from the 342 ps
+that are missing, so the plan's budget needs the pin's move and a shorter
+slice tree as well.
+

@@ -51,8 +51,9 @@ an ECO), is on its way and is not yet in these figures.
   The insertion delay cannot be met without changes at both levels; the
   causes and the options are in runs/12.
 - RTL freeze: the RTL is frozen at commit da9e75a (doc/spec.rst).
-- CI (`.ci/run`, which calls `make ci`) passed at commit 2fcfa1c in
-  1,447 s.
+- CI (`.ci/run`, which calls `make ci`) passed at commit 8f2aee7 in
+  993 s, in a fresh checkout with an empty HOME, on a machine shared with
+  the top's power run and trunk trials.
 
 Figures and the runs that made them:
 

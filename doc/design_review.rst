@@ -74,8 +74,9 @@ First review
      - serious
      - 0.5% for the slice and 1.9% for the top at virus power; bumps fed over
        their pads, wide M8 and M9.
-     - first IR run of both levels: the slice read 1.50% (runs/09); the
-       top's run is still open
+     - first IR run of both levels: the slice read 1.50% (runs/09), the
+       top 2.09% on VDD and 1.95% on VSS at 509.9 mW (runs/12), both over
+       their limits, so the finding stands
    * - R8
      - 280 ps per level plus spread is 630 ps with the late derate, over the
        600 ps insertion cap.

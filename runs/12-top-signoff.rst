@@ -86,6 +86,31 @@ The bench now holds ``reg_clk`` at 8 ns with ``+slow_registers=1``, which
 the top's power fragment passes (14973d9); power and IR were run again
 with that, on their own (below).
 
+Power and IR at the top
+-----------------------
+
+With the bench holding ``reg_clk`` at 8 ns, ``signoff run --only power,ir``
+on the same top (checkout of b3696c8) passed power and failed IR:
+
+::
+
+  PASS  power        4 of 4 items passed, 1070 s
+          note: activity is counted from 90580 to 92462 ns of the run's 97015.3
+          note: each osi_slice counts with the 60.65 mW of its own run
+  FAIL  ir           0 of 2 items passed, 2703 s
+          fail drop/VSS: 1.9524 % (at most 1.9), 13.7 mV at g_slice[5].u_slice (549.534, 136.35)
+          fail drop/VDD: 2.0859 % (at most 1.9), 14.6 mV at g_slice[1].u_slice (176.256, 136.734)
+  figures: power_mw=509.9
+
+This is the run for review finding R7. The worst drop is at the slice pins,
+and it follows the bumps: the slices under fewer VDD bump columns drop most
+on VDD, and the others on VSS (runs/images/chondrite_osi_ir.png). The
+eight slices draw 485 mW of the 509.9, and 311 mW of that is their SRAMs,
+which count both the memories' Liberty power and the limits' macro power
+(pending row sram_power_counted_twice), against the specification's
+12.5 mW a slice. With the memory power counted once the drop would be
+lower; by how much was not run.
+
 Flat timing
 -----------
 

@@ -43,8 +43,10 @@ an ECO), is on its way and is not yet in these figures.
   the slice pins), clocks (slew 314 ps, port skew 96 ps), electrical
   (`scan_en` unbuffered), macros (the top holds the slice abstract of the
   tree stage), power (the workload ran `reg_clk` at 1 ns; mended in
-  14973d9), ir (not run without the power) and levels (runs/12). Each
-  stands in signoff/pending.
+  14973d9 and b3696c8), ir (not run without the power) and levels
+  (runs/12). Run again on their own, power passed (509.9 mW) and ir read
+  2.09% on VDD and 1.95% on VSS against 1.9% (R7). Each miss stands in
+  signoff/pending.
 - Flat timing across the hierarchy (`make check-flat`, R8): insertion delay
   941.9 ps at SS against 600 ps, skew 375 ps against 100 ps, flat setup
   -421.5 ps and hold -92.6 ps at SS without pessimism removal (runs/12).
@@ -66,8 +68,8 @@ Figures and the runs that made them:
 | clock slew | 60 ps at TT | slice 200.5 ps (62 of 7,846 pins); top 314 ps (84 of 10,385 pins) | signoff runs of runs/12 |
 | detailed routing | no violations | slice 2,071, top 1,413 after iteration 1 | runs/08, runs/10 |
 | DRC, LVS | no class beyond a stock block's | slice 55 markers, 91 shorts; top 240 markers in the 459 of 2,291 windows drawn, 28 shorts | signoff runs of runs/12 |
-| static IR drop | 0.5% slice, 1.9% top | slice 1.50% VDD, 1.44% VSS, at the register files' pins; top not measured yet | slice signoff run |
-| power, virus workload at TT | estimate 30 mW per slice | slice 60.7 mW, of which 38.9 mW the SRAMs | slice signoff run |
+| static IR drop | 0.5% slice, 1.9% top | slice 1.50% VDD, 1.44% VSS, at the register files' pins; top 2.09% VDD, 1.95% VSS, at the slice pins (runs/images/chondrite_osi_ir.png) | slice signoff run; top `--only power,ir` of runs/12 |
+| power, virus workload at TT | estimate 30 mW per slice | slice 60.7 mW, of which 38.9 mW the SRAMs; top 509.9 mW with the eight slices | slice signoff run; top `--only power,ir` of runs/12 |
 | throughput | one beat per cycle per slice | 1000 per mille | slice signoff run |
 | latency, ingress to egress | at most 12 cycles | 10 cycles | slice signoff run |
 | mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; slice's own draw 30 of 30, 20 of 20 | top signoff run; `--only bench,coverage,mutants` on the bench of 019c126 |

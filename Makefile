@@ -53,13 +53,15 @@ rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 sdc_file = constraints/$(1).sdc
 
 # Slice views. The hand-off views, which sign-off reads, come from the
-# final slice. The top is built up to detailed routing on views of an
-# earlier slice stage (IMPL_VIEW_STAGE: cts, whose tree and sizes are those
-# of the final slice, or place in CI), and its ECO and finishing stages read
-# the hand-off views.
-IMPL_VIEW_STAGE ?= cts
+# final slice, and the top is built on them from synthesis on
+# (IMPL_VIEW_STAGE = final). A top built on the views of the slice's tree
+# stage (cts) kept that abstract in its layout, which sign-off's macros
+# check found 12 places away from the hand-off LEF, and its hold was
+# repaired on clock arrivals that routing changed (runs/12). CI places the
+# top on the views of the placed slice (place).
+IMPL_VIEW_STAGE ?= final
 SLICE_VIEWS := build/osi_slice/views
-SLICE_IMPL_VIEWS := build/osi_slice/views_$(IMPL_VIEW_STAGE)
+SLICE_IMPL_VIEWS := $(if $(filter final,$(IMPL_VIEW_STAGE)),$(SLICE_VIEWS),build/osi_slice/views_$(IMPL_VIEW_STAGE))
 VIEW_CORNERS := ss tt ff
 SLICE_IMPL_VIEW_FILES := $(SLICE_IMPL_VIEWS)/osi_slice.lef $(foreach c,$(VIEW_CORNERS),$(SLICE_IMPL_VIEWS)/osi_slice_$(c).lib)
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/osi_slice.lef $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/osi_slice_$(c).lib)

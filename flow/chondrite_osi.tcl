@@ -31,7 +31,12 @@ set clock_wire_layer M6
 
 # Clock: trunks in the bands, taps with delay lines (clock_trunk.tcl)
 set clock_trunk 1
-set clock_trunk_step 120.0
+
+# At SS a trunk stage's time is mostly the buffer's, so fewer and stronger
+# stages are faster: BUFx16f up to 200 um apart brought the slice pins from
+# 512 to 457 ps at placement, against BUFx12 up to 120 um apart (runs/12)
+set clock_trunk_step 200.0
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_inset 2.0
 set clock_leaf_offset 5.184
 set clock_delay_cell BUFx2_ASAP7_75t_SL

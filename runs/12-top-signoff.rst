@@ -175,8 +175,8 @@ at the band's leaves, would save the climb; fewer, stronger trunk stages
 registers' clock pins) would cut the delay per um; and the slice's tree
 has nine stages of about 30 ps on its longest path, where the gate split of
 runs/11 already takes off 22 ps. The pin's edge is set by the plan's
-floorplan, so that change is a plan change; none of the three is tried
-yet.
+floorplan, so that change is a plan change. Only the second has had a
+first trial (below).
 
 A first trial of the second point, on the top placed with the flow of
 368e84e and the slice views of its tree stage, built the trunk three ways

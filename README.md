@@ -23,9 +23,11 @@ The design is **not signed off**. Both levels have been taken from RTL to
 GDS once, with `signoff run` verdicts on each, and their layouts are dirty
 on purpose: the detailed router was stopped after its second iteration and
 no ECO ran. Open items stand in signoff/pending, each with its figure. A
-second pass, with the flow of commit 368e84e (buffer trees for the test
-controls, clock gates split by location, the router run to convergence and
-an ECO), is on its way and is not yet in these figures.
+second pass, with the flow as committed since 368e84e (buffer trees for
+the test controls, clock gates split by location, the router run to
+convergence with an ECO, the top built on the final slice views with a
+faster trunk), has reached the slice's detailed routing and is not yet in
+these figures (runs/11).
 
 - Slice (`osi_slice`), layout of the flow of 890471e (runs/08): SIGNOFF
   FAIL, 20 checks passed; open under pending rows: routing (2,071 router

@@ -132,6 +132,15 @@ run for review finding R8.
   FAIL hold  WNS -92.6 ps, TNS -2444364.6 ps, 65229 endpoints failing
   FAIL parasitics on every driven net (8 loaded and 3150 unloaded drivers without)
 
+Timed again at SS with clock reconvergence pessimism removal (``make
+check-flat PHYS_CORNERS=ss``, 21 minutes, 8.8 GB), the flat slack is
+setup -365.4 ps (1,620 endpoints, the worst from the top's
+``g_slice[1].cfg_wdata_s[28]`` into the slice's ``u_regs.wdata[28]``) and
+hold -84.5 ps (2,820 endpoints), against the top's own -115.9 and -60.3 ps
+on the slice's views. Both follow the skew across the levels. TT and FF
+were timed without the removal only: TT setup -42.7 ps, hold -122.9 ps;
+FF setup +128.5 ps, hold -146.7 ps; insertion delay 785.9 and 701.4 ps.
+
 The insertion delay misses the specification's 600 ps by 342 ps. Up to
 589 ps of it is the top's trunk to the slice pins (below). The slices'
 flops arrive at 774 to 942 ps, so the slice's own share is about 190 to

@@ -51,7 +51,8 @@ these figures (runs/11).
   signoff/pending.
 - Flat timing across the hierarchy (`make check-flat`, R8): insertion delay
   941.9 ps at SS against 600 ps, skew 375 ps against 100 ps, flat setup
-  -421.5 ps and hold -92.6 ps at SS without pessimism removal (runs/12).
+  -365.4 ps and hold -84.5 ps at SS with pessimism removal, most of it on
+  paths between the levels (runs/12).
   The insertion delay cannot be met without changes at both levels; the
   causes and the options are in runs/12.
 - RTL freeze: the RTL is frozen at commit da9e75a (doc/spec.rst).

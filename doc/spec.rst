@@ -556,11 +556,12 @@ block's registers are clocked.
   stages from the port: the root, two stages on each 186.6 um leg of the
   first level, one on the 93.3 um level, one on the 46.7 um level (which
   turns 15 um up the channel), the climb and the pin's own buffer.
-- Trunk and spine nets take the ``clock_trunk`` routing rule, 0.16 um wide on
-  M6 and M7 and 0.12 um on M5 (the first wide width in each layer's width
-  table), with 0.144 um spacing, twice the wide-metal spacing. Estimates
-  before routing use the minimum-width resistance of M6, so they overstate
-  these nets' delay.
+- Trunk and spine nets take the ``clock_trunk`` routing rule: the layers'
+  own width with twice their spacing (0.048 um on M5, 0.064 um on M6 and
+  M7), as the tree builder gives its root nets. The plan's wide trunk wires
+  (0.16 um on M6 and M7, 0.12 um on M5, 0.144 um apart), and the wide
+  spacing alone, stop this OpenROAD's global router with GRT-0228, an edge
+  usage counter that runs below zero (runs/17).
 
 The top's own registers are balanced to the slice registers that they
 exchange data with, not to the slice pins. The register bridge's copy and

@@ -47,9 +47,12 @@ set clock_trunk_step 95.0
 set clock_trunk_inset 2.0
 set clock_leaf_rise 15.0
 
-# Trunk wires at the first wide width of each layer's width table, and twice
-# the wide-metal spacing
-set clock_trunk_ndr {-width {M5 0.12 M6:M7 0.16} -spacing {M5:M7 0.144}}
+# Trunk wires at the layers' own width and twice their spacing, as the tree
+# builder's root nets. Wide trunk wires (0.12 um on M5, 0.16 um on M6 and M7,
+# 0.144 um apart), and also the wide spacing alone, stop this OpenROAD's
+# global router at once with GRT-0228, an edge usage of 65,278 against a
+# limit of 3,300: a counter that ran below zero (runs/17).
+set clock_trunk_ndr {-width {M5 0.024 M6:M7 0.032} -spacing {M5 0.048 M6:M7 0.064}}
 
 # Delay lines: buffers at most clock_line_step apart carry the clock to a
 # group's tap, where delay cells are packed (HB4xp67 about 71 ps and BUFx2

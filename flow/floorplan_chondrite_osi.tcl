@@ -95,6 +95,32 @@ foreach row [$block getRows] {
 puts [format "Rows: %d pieces in the slices' band, channels of %.3f um between halos of %.1f um" \
   $channel_rows [expr {$channel - 2 * $macro_halo}] $macro_halo]
 
+# Channel keep-outs for placement
+# The channels' rows are for the clock spines and for repeaters and hold
+# buffers on the nets that climb to a slice's west edge. Global placement
+# does not know that a slice blocks M2 to M6, so with the channels open it
+# put the register bridge and long repair chains at mid-height in a channel
+# and tied them to the next channels straight across the slices: global
+# routing then overflowed on 10,000 zero-capacity gcells over the slices
+# (runs/17). Each channel is therefore a hard placement blockage over the
+# slices' band until the placement stage has legalized its cells; that stage
+# then removes them (place.tcl), so that the clock stage can put the spines
+# there.
+if {[llength [$block getBlockages]] != 0} {
+  error "the floorplan already has placement blockages"
+}
+set channel_keepouts 0
+foreach slice $slices {
+  set box [$slice getBBox]
+  set low [$box xMax]
+  set high [expr {min([$box xMax] + round($channel * $dbu), round($core_right * $dbu))}]
+  if {$high > $low} {
+    odb::dbBlockage_create $block $low $band_low $high $band_high
+    incr channel_keepouts
+  }
+}
+puts "Placement keep-outs: $channel_keepouts channels, y [expr {$band_low / double($dbu)}] to [expr {$band_high / double($dbu)}] um"
+
 # Pins
 # Each slice's data pins are carried to the die edge right below or above
 # them, on the same layer.

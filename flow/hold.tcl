@@ -21,6 +21,12 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 elapsed "hold repair"
+# Slew and capacitance, once more: the gate split of the tree stage hangs
+# every copy of a clock gate on its original's enable net (up to 8 ENA pins
+# across the slice, 372 ps at SS), and a delay cell at an SRAM input gave
+# 332 ps once routed, against 320 (runs/17). The margin covers routing.
+repair_design -slew_margin 15 -cap_margin 10
+elapsed "repair_design after hold"
 detailed_placement
 check_placement -verbose
 global_connect

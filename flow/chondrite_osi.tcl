@@ -101,3 +101,10 @@ set place_modes {-timing_driven}
 # Cell count of the top's own logic, slices and taps aside
 set cell_estimate 15000
 set cell_ceiling 30000
+
+# Repair before routing keeps 100 ps in hand: the top's long nets between
+# the west column and the bands read about 105 ps slower on the global
+# route than on placement's estimate (the multiframe controller's gate
+# enables, +28.5 ps after hold repair and -76.9 ps on the global route of
+# runs/17), and the ECO cannot repair setup on the routed database.
+set setup_margin_ps 100

@@ -27,6 +27,14 @@ elapsed "hold repair"
 # 332 ps once routed, against 320 (runs/17). The margin covers routing.
 repair_design -slew_margin 15 -cap_margin 10
 elapsed "repair_design after hold"
+# Setup once more, to a wider margin than the tree stage's: routing and the
+# ECO's new route took up to 70 ps from the input-port paths into the key
+# switchover registers (ks_chan through 45-pin buffers), which read +52.9 ps
+# here and -17.7 ps once finished (runs/17). Hold is then mended again.
+repair_timing -setup -setup_margin [expr {$setup_margin_ps + 30}] -repair_tns 100
+elapsed "setup repair after hold"
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+elapsed "hold repair, second round"
 detailed_placement
 check_placement -verbose
 global_connect

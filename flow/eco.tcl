@@ -32,7 +32,9 @@ tee -file $report_dir/eco_slack.rpt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/eco_slack.rpt {report_worst_slack -min -digits 1}
 tee -append -file $report_dir/eco_slack.rpt {report_tns -digits 1}
 
-set hold_margin 5.0
+# The ECO's new route moves hold by a few ps either way: with 5 ps the
+# slice came out at -0.35 fs at FF on one input (runs/17)
+set hold_margin 10.0
 if {[worst_slack -min] >= $hold_margin} {
   puts "ECO: hold passes with its margin, the routed database passes unchanged"
   write_db $build_dir/5_eco.odb

@@ -24,8 +24,10 @@ elapsed "hold repair"
 # Slew and capacitance, once more: the gate split of the tree stage hangs
 # every copy of a clock gate on its original's enable net (up to 8 ENA pins
 # across the slice, 372 ps at SS), and a delay cell at an SRAM input gave
-# 332 ps once routed, against 320 (runs/17). The margin covers routing.
-repair_design -slew_margin 15 -cap_margin 10
+# 332 ps once routed, against 320 (runs/17). The margin covers routing:
+# routed slews came out up to 20% above placement's estimate, so 15% left
+# 11 pins over the limit (runs/17).
+repair_design -slew_margin 30 -cap_margin 20
 elapsed "repair_design after hold"
 # Setup once more, to a wider margin than the tree stage's: routing and the
 # ECO's new route took up to 70 ps from the input-port paths into the key
@@ -35,6 +37,8 @@ repair_timing -setup -setup_margin [expr {$setup_margin_ps + 30}] -repair_tns 10
 elapsed "setup repair after hold"
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 elapsed "hold repair, second round"
+repair_design -slew_margin 30 -cap_margin 20
+elapsed "repair_design, second round"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -85,7 +85,10 @@ foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   elapsed "repair_timing $round"
   move_out_of_blockages
-  detailed_placement
+  # A wider search than the default 27 um serves the few cells that land
+  # in a crowded channel foot at the top (3 of 34,264); the slice's
+  # legalization has never needed it
+  detailed_placement -max_displacement {200 120}
   elapsed "detailed placement $round"
 }
 # The keep-outs served placement only: the clock stage puts the top's

@@ -24,6 +24,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the extractor, the slice read +45 ps where signoff read -104 ps on the
 # same layout (runs/15): the nets' coupling capacitance, two thirds of the
 # total, only counts once written and read back.
+# A net named like a cell (the scan enable trees name each buffer's net
+# after it) loses its parasitics in the SPEF reader (STA-1652), so such nets
+# are renamed first, as the finishing stage does
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed apart from their cells"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
@@ -35,7 +48,58 @@ tee -append -file $report_dir/eco_slack.rpt {report_tns -digits 1}
 # The ECO's new route moves hold by a few ps either way: with 5 ps the
 # slice came out at -0.35 fs at FF on one input (runs/17)
 set hold_margin 10.0
-if {[worst_slack -min] >= $hold_margin} {
+# Slew on the extraction: a net over a pin's limit gets a BUFx4 beside its
+# driver, which then drives the net's loads. Routed slews came out up to
+# 20% above the estimate that repair before routing used (runs/17: hold
+# delay cells before SRAM inputs, long scan and logic nets, 321 to 331 ps
+# against 320).
+proc slew_violator_nets {} {
+  set file $::report_dir/eco_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+# The ECO's extraction reads routed slews up to 27% below signoff's (a hold
+# delay cell: 259.8 ps here, 330.6 ps in signoff after the ECO's route), so
+# nets are judged against three quarters of the 320 ps limit
+set eco_slew_limit_ps 240
+set_max_transition $eco_slew_limit_ps [current_design]
+set slew_nets [slew_violator_nets]
+# Delay cells that drive an SRAM input read 30 to 45% slower in signoff
+# than here (hold9286: 352 ps in signoff after the ECO's route, runs/17), so
+# each of their nets gets the buffer whatever it reads here
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$net getName] ni $slew_nets} {
+      lappend slew_nets [$net getName]
+      break
+    }
+  }
+}
+puts "ECO: [llength $slew_nets] nets over their slew limit"
+if {[worst_slack -min] >= $hold_margin && [llength $slew_nets] == 0} {
   puts "ECO: hold passes with its margin, the routed database passes unchanged"
   write_db $build_dir/5_eco.odb
   exit
@@ -70,9 +134,21 @@ foreach round {1 2} {
   foreach {pin_name slack} $misses {
     set pin [get_pins $pin_name]
     set miss [expr {$hold_margin - $slack}]
-    set cell [expr {$miss <= 12 ? "HB1xp67_ASAP7_75t_L" : ($miss <= 25 ? "HB2xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L")}]
+    # The cell adds about its SS delay to setup: a buffer for the smallest
+    # misses, since an HB1xp67 (62 ps at SS) in front of the inputs' first
+    # flops took setup to -42.1 ps (runs/17). Each needs that much setup
+    # slack and half as much again, as the new route moves it.
+    if {$miss <= 8} {
+      lassign {BUFx2_ASAP7_75t_L 35} cell needed
+    } elseif {$miss <= 15} {
+      lassign {HB1xp67_ASAP7_75t_L 95} cell needed
+    } elseif {$miss <= 28} {
+      lassign {HB2xp67_ASAP7_75t_L 115} cell needed
+    } else {
+      lassign {HB4xp67_ASAP7_75t_L 135} cell needed
+    }
     set setup [get_property $pin slack_max]
-    if {$setup ne "INF" && $setup < 3 * $miss + 20} {
+    if {$setup ne "INF" && $setup < $needed} {
       puts "ECO: no delay cell for $pin_name, hold $slack ps, setup $setup ps"
       continue
     }
@@ -81,6 +157,30 @@ foreach round {1 2} {
   }
 }
 puts "ECO: $inserted delay cells for hold"
+set dbu [$block getDbUnitsPerMicron]
+set slew_buffers 0
+foreach net_name $slew_nets {
+  set net [get_nets $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $driver] != 1 || [llength $loads] == 0} {
+    puts "ECO: net $net_name has no single driver pin, left as it is"
+    continue
+  }
+  # Only nets of a few pins, whose drivers are weak: on a net of 74 pins a
+  # BUFx4 was weaker than the driver it relieved (runs/17)
+  if {[llength $loads] > 8} {
+    puts "ECO: net $net_name has [llength $loads] loads, left to its driver"
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  lassign [$inst getLocation] x y
+  set name eco_slew_[incr slew_buffers]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+puts "ECO: $slew_buffers buffers for slew"
 
 # Cells that repair left alone stay where they are, so that only new and
 # resized cells move in legalizing

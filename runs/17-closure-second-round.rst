@@ -116,3 +116,64 @@ SS, TT and FF. ``signoff run --record`` (18 minutes):
 
 The hold stage's slew repair now keeps a 30% margin and runs again after
 the second hold round, and the ECO mends hold to 10 ps.
+
+Slice of d01b825, recorded
+--------------------------
+
+With the hold stage's slew repair at 30% (run after each hold round) and
+the ECO's hold margin at 10 ps, the slice read +29.8 ps on its global route,
++21.6 ps before the ECO and +3.7 ps after it, hold +30.6, +15.3 and +7.1 ps
+at SS, TT and FF in the finishing stage. ``signoff run --record`` (the
+pending rows for the slice taken out):
+
+::
+
+  SIGNOFF FAIL osi_slice (not signed off): 26 passed; failed: electrical
+
+Slack passed at every corner and mode (setup +7.8 ps at SS, hold +3.4 ps). Six pins
+stayed over the slew limit at SS, 321 to 331 ps: three hold delay cells
+before SRAM inputs, a flop output, a scan input and one gate input.
+
+The ECO's own timing read those nets well under the limit: a hold delay
+cell at 259.8 ps that signoff read at 330.6 ps once the ECO had rerouted.
+The ECO's SPEF also lost the parasitics of 356 scan enable nets named like
+their buffers (STA-1652), which had made 14 ps of hold misses out of
+endpoints that pass. The ECO now renames those nets before it extracts,
+and gives every net over three quarters of the limit a BUFx4 beside its
+driver.
+
+ECO rounds on that layout
+-------------------------
+
+==============================================  =========  =========  ======
+ECO                                             cells      setup SS   hold
+==============================================  =========  =========  ======
+hold margin 5 ps, HB cells (layout of d01b825)  HB cells   +3.7 ps    +7.1 ps FF
+hold margin 10 ps, HB1 and up, BUFx4 on every   1,052 HB,  -42.1 ps   +1.6 ps FF
+net over 240 ps                                 82 BUFx4
+==============================================  =========  =========  ======
+
+The second round's misses were its own doing: an HB1xp67 (62 ps at SS) in
+front of the inputs' first flops (``in_data`` to ``s0_data``), and a BUFx4
+put in front of a 74-pin net whose driver was stronger. The ECO now puts a
+BUFx2 on the smallest hold misses, asks for setup slack of one and a half
+times the cell's delay, and buffers only nets of at most eight loads.
+
+Slice with the ECO's buffer and slew rules, recorded
+----------------------------------------------------
+
+With the ECO's cell choice and slew rules above (1,054 delay cells, 80
+buffers), the slice read +21.6 ps before the ECO and +20.8 ps after it;
+the finishing stage: setup +20.8, +178.8 and +268.5 ps and hold +27.7,
++16.3 and +7.9 ps at SS, TT and FF. ``signoff run --record``:
+
+::
+
+  SIGNOFF FAIL osi_slice (not signed off): failed: electrical
+
+Slack passed at every corner and mode. Three pins stayed over the slew
+limit at SS, all hold delay cells from the hold stage driving SRAM inputs:
+``hold9286`` 352 ps, ``hold9306`` 346 ps, ``hold9284`` 336 ps. The ECO had
+not buffered them, since its own extraction read them under 240 ps. The
+ECO now buffers every delay cell's net that reaches an SRAM, whatever it
+reads (70 more nets).

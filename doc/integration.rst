@@ -415,12 +415,14 @@ sign-off run fails the target.
 Open items
 ----------
 
-- The top has no routed layout of the closure flow: its global route stops
-  on the clock trunk (runs/16). Its timing, IR, power and the current per
-  bump site are open, and the clock figures above come from the tree
-  stages with estimated parasitics.
-- The slice misses setup by 45.5 ps at SS and has 529 scan enable pins over
-  the slew limit (runs/15).
+- The top has no finished layout of the closure flow. It was routed on the
+  views of an earlier slice (no global-route overflow, 3 router violations,
+  setup -10.7 ps and hold -28.3 ps before its ECO), but its ECO did not
+  finish (runs/17). Its timing, IR, power and the current per bump site are
+  open, and the clock figures above come from the tree stages with
+  estimated parasitics.
+- The slice's last recorded run passes slack at every corner and mode and
+  leaves two pins 3.8 ps over the 320 ps slew limit at SS (runs/17).
 - The chip's bump array: the top's drop differs by about 0.3% between
   slices under a 50 um bump pitch, and a pattern set from the slice pitch
   evens it out but leaves the 50 um pitch (runs/14).

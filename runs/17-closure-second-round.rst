@@ -177,3 +177,58 @@ limit at SS, all hold delay cells from the hold stage driving SRAM inputs:
 not buffered them, since its own extraction read them under 240 ps. The
 ECO now buffers every delay cell's net that reaches an SRAM, whatever it
 reads (70 more nets).
+
+Top: routed on the slice of 506883d
+-----------------------------------
+
+The top was built through detailed routing on the views of the slice of
+506883d (flow of 506883d with the wider legalizer search of d01b825,
+``THREADS=8``, detailed routing at 13 threads):
+
+- placement with the channel keep-outs: 312 cells moved out after global
+  placement; after the tree, hold repair added 9,388 buffers and 22 in its
+  second round, and the setup repair after it reached its margin;
+- global route: no overflow, setup -28.6 ps at SS (TNS -105.7 ps), from
+  -76.9 ps with the 20 ps margin;
+- detailed route: 50 minutes, 10,833 violations after the first iteration,
+  1,414, 799, 28, 3 and 3 after the next five (peak 20.7 GB);
+- through a SPEF before the ECO: setup -10.7 ps (TNS -41.1 ps) and hold
+  -28.3 ps at SS and FF together.
+
+The ECO (1,404 delay cells for hold) was killed twice by the out-of-memory
+killer in its detailed route (21.7 and 23.7 GB), each time beside a slice
+run, so the top has no finished layout and no signoff verdict. A top built
+on the final slice's views read -20.9 ps (TNS -33.6 ps) on its global route
+with 6,004 hold buffers; it was stopped to free memory for the slice.
+
+Slice of fb2448f, recorded
+--------------------------
+
+With every delay cell's net into an SRAM buffered (150 ECO buffers, 1,054
+delay cells), the slice read +5.1 ps of setup after the ECO (+21.6 ps
+before it) and hold +29.8, +16.0 and +7.2 ps at SS, TT and FF in its
+finishing stage. ``signoff run --record`` (17 minutes, no pending row for
+the slice):
+
+::
+
+  SIGNOFF FAIL osi_slice (not signed off): 27 passed; failed: electrical
+  figures: ... cell_area_um2=6477.4 wire_length_um=3.854e+05 power_mw=50.656
+  setup_slack_ns=0.008974 hold_slack_ns=0.004759
+
+- electrical: two pins over 320 ps at SS, ``place8222/A`` at 323.8 ps and
+  ``_35008_/A`` at 323.6 ps. Their nets have over eight loads (56 and 74
+  pins), which the ECO leaves to their drivers.
+- passed: slack at every corner and mode, routing, DRC, LVS, clocks, IR
+  (0.47% VDD, 0.42% VSS against 0.7%), power 50.7 mW, bench, gate-level
+  runs, mutants 30/30 and 20/20, coverage and the rest.
+
+Own checks on this layout: utilization 54.5% and aspect 2.47 (PASS), scan
+shift through 4 chains of 7,850 flops (PASS), four-state reset (PASS),
+SLVT share 7.4% against 25% (PASS, the slice half of ``make check-slvt``,
+run by hand since the top has no final layout).
+
+Across the round the ECO's new route moved setup between -27 and +8 ps
+from its input (+9.1 to -17.7, +21.6 to +3.7, +21.6 to +5.1 ps at SS): the
+remaining misses on both levels need either a larger margin before routing
+or an ECO that keeps the route of untouched nets.

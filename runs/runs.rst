@@ -296,3 +296,58 @@ the numbered files in this folder.
      - not run
      - 42,193 of the top's own
      - flat insertion 450.6 ps, skew 96.5 ps at SS
+   * - slice of bc174c8, recorded (17)
+     - osi_slice
+     - RTL of 62f6b4b, flow of bc174c8
+     - signoff, SIGNOFF FAIL (slack row left over, electrical)
+     - +18.8
+     - 0
+     - +3.1 at FF
+     - 0
+     - 0
+     - 51 slew pins at SS
+     - 17,020 die
+   * - slice of 506883d, recorded (17)
+     - osi_slice
+     - RTL of 62f6b4b, flow of 506883d
+     - signoff, SIGNOFF FAIL (slack, electrical)
+     - +36.4
+     - 0
+     - -0.35 fs at FF
+     - 0
+     - 0
+     - 11 slew pins at SS
+     - 17,020 die
+   * - slice of d01b825, recorded (17)
+     - osi_slice
+     - RTL of 62f6b4b, flow of d01b825
+     - signoff, SIGNOFF FAIL (electrical)
+     - +7.8
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 6 slew pins at SS
+     - 17,020 die
+   * - slice, ECO rules of fb2448f's parent, recorded (17)
+     - osi_slice
+     - RTL of 62f6b4b
+     - signoff, SIGNOFF FAIL (electrical)
+     - +20.8 (finishing stage)
+     - 0
+     - +7.9 at FF (finishing stage)
+     - 0
+     - 0
+     - 3 slew pins at SS
+     - 17,020 die
+   * - top on the slice of 506883d (17)
+     - chondrite_osi
+     - RTL of 62f6b4b, flow of 506883d with the wider legalizer search of d01b825
+     - detailed route (3 violations); its ECO was stopped twice by the out-of-memory killer
+     - -28.6 global route, -10.7 routed
+     - -105.7 global route
+     - -28.3 routed, before the ECO
+     - 0
+     - not run
+     - 9,410 hold buffers
+     - 787.968 x 285.12 die

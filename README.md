@@ -21,75 +21,74 @@ buffered spine up every channel to the slice pins and the north band.
 
 The design is **not signed off**. The closure pass rebuilt both levels with
 a new clock entry and tree, new power grids, a reset pipeline in the slice
-and a router set up for convergence (runs/13 to runs/16). The slice is
-routed clean and signoff leaves two checks open; the top was built to its
-clock tree stage and judged flat, but not routed. Open items stand in
-signoff/pending, each with its figure.
+and a router set up for convergence (runs/13 to runs/16); the second round
+(runs/17) took the slice's slack and slew misses apart class by class and
+routed the top. Open items stand in signoff/pending, each with its figure.
 
-- Slice (`osi_slice`), RTL of 62f6b4b, flow of 9a3975f: `signoff run
-  --record` gives **SIGNOFF OPEN**, 26 checks passed, open on slack (setup
-  -45.5 ps at SS inside the channel state unit; hold passes at every
-  corner) and electrical (529 scan enable pins of clock-gate copies over
-  the slew limit). Routing, DRC, LVS, clocks and IR (0.47% against 0.7%)
-  now pass (runs/15).
-- Top (`chondrite_osi`): the closure flow was run to its tree stage on the
-  closure slice's views (runs/16). Flat timing of both levels there, with
-  estimated parasitics: insertion delay 450.6, 353.6 and 306.2 ps and skew
-  96.5, 80.6 and 86.3 ps at SS, TT and FF, setup +16.4 ps and hold +20.5 ps
-  at SS, hold -1.0 ps at FF on one endpoint. Its global route stops with
-  GRT-0228 on the trunk, so it has no routed layout and no signoff verdict
-  of this pass. The first pass's verdict (SIGNOFF FAIL, runs/12) is no
-  longer the flow's.
-- Flow after the recorded run: bc174c8 keeps 60 ps of setup margin in the
-  slice's repair before routing and splits the scan enable nets that the
-  gate split overloads. Global route WNS goes from -42.5 to +7.0 ps, and
-  the routed follow-up's finishing stage reads setup +17.5 ps at SS and
-  hold +1.9 ps at FF (it read -45.5 ps on the recorded layout, as signoff
-  did), without a signoff run yet (runs/15); the slice's figures below are
-  those of 9a3975f.
+- Slice (`osi_slice`), RTL of 62f6b4b, flow of fb2448f: `signoff run
+  --record` gives **SIGNOFF FAIL**, 27 checks passed, failed only on electrical: two
+  pins at 323.8 and 323.6 ps against the 320 ps slew limit at SS, on nets
+  of over eight loads that the ECO leaves to their drivers (runs/17). Slack
+  passes at every corner and mode (setup +9.0 ps, hold +4.8 ps), with
+  routing, DRC, LVS, clocks, IR (0.47% VDD, 0.42% VSS against 0.7%), bench,
+  gate-level runs, mutants and coverage. The pending row now lists the two
+  pins. Its finishing stage reads setup
+  +5.1 ps at SS and hold +29.8, +16.0 and +7.2 ps at SS, TT and FF.
+  Routing, DRC, LVS, clocks and IR pass in every recorded run of this
+  round. The round's earlier recorded runs failed on a left-over slack row
+  and 51 slew pins (bc174c8), on 0.35 fs of hold and 11 slew pins
+  (506883d), and on 6 and then 3 slew pins (d01b825 and its ECO rules).
+- Top (`chondrite_osi`): routed on the views of the slice of 506883d with
+  no global-route overflow and 3 router violations; setup -10.7 ps and hold
+  -28.3 ps through a SPEF before its ECO. The ECO was killed twice by the
+  out-of-memory killer beside slice runs, so the top has no finished layout
+  and no signoff verdict of the closure flow, and none on the final slice's
+  views. Its global route had stopped with GRT-0228 on the trunk's wide
+  rule and overflowed over the slices; both causes are fixed (runs/17).
+  The tree-stage flat figures of runs/16 stand.
 - RTL: frozen at da9e75a, changed since only by the slice's reset pipeline
   (62f6b4b), which signoff's timing report asked for. The top's ports see
   the same reset timing.
-- CI (`.ci/run`, which calls `make ci`) passed at 835861a in 920 s, in a
-  fresh checkout with an empty HOME, beside a detailed route of the slice;
-  earlier at d7c30a1 in 980 s.
+- CI (`.ci/run`, which calls `make ci`) passed at fb2448f in 16 min 43 s,
+  in a fresh checkout with an empty HOME, beside a slice ECO run.
 
 Figures and the runs that made them (slice: the recorded signoff run of
-runs/15 on the layout of 9a3975f; top: the tree-stage run of runs/16 on the
-flow of 53e14a5):
+runs/17 on the layout of fb2448f, unless the row names runs/15 or runs/13;
+top: the tree-stage run of runs/16 on the flow of 53e14a5, and the routed
+top of runs/17):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice -45.5 ps (300 endpoints); top +16.4 ps flat at the tree stage | runs/15; runs/16 |
-| hold, SS, TT and FF | slack >= 0 | slice +16.2, +9.9, +3.4 ps; top flat +20.5 ps at SS, -1.0 ps at FF | runs/15; runs/16 |
+| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice +9.0 ps; top -10.7 ps routed before its ECO (slice views of 506883d), +16.4 ps flat at the tree stage | runs/17; runs/16 |
+| hold, SS, TT and FF | slack >= 0 | slice +4.8 ps (worst corner); top -28.3 ps routed before its ECO; flat +20.5 ps at SS, -1.0 ps at FF at the tree stage | runs/17; runs/16 |
 | insertion delay across levels | at most 600 ps | 450.6, 353.6, 306.2 ps at SS, TT, FF (tree stage, estimated parasitics) | `make check-flat PHYS_DATA=placed`, runs/16 |
 | skew across levels | within 100 ps | 96.5, 80.6, 86.3 ps at SS, TT, FF (tree stage) | runs/16 |
 | slice tree, pin to sinks at SS | at most 250 ps, spread 60 ps | latest 228.5 ps, spread 58.0 ps at the tree stage | runs/13 |
 | top trunk to the slice pins | at most 300 ps, within 15 ps | 235.9 to 239.2 ps | runs/16 |
-| clock slew | 60 ps at TT | slice 50.1 ps | runs/15 |
-| detailed routing, DRC, LVS | clean | slice 0 violations, 0 markers, no short; top not routed | runs/15 |
-| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.47% (signoff); top 0.59 to 0.91% by a grid analysis set up as signoff's, not by signoff; about 1.4% in all | runs/15; runs/14 |
-| power, virus workload at TT | estimate 30 mW per slice | slice 50.3 mW, of which the SRAMs 27.2 mW | runs/15 |
+| clock slew | 60 ps at TT | slice passes signoff's clocks check; 50.1 ps on the closure slice | runs/17; runs/15 |
+| detailed routing, DRC, LVS | clean | slice 0 violations, 0 markers, no short; top 3 router violations before its ECO, DRC and LVS not run | runs/17 |
+| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.47% VDD, 0.42% VSS (signoff); top 0.59 to 0.91% by a grid analysis set up as signoff's, not by signoff; about 1.4% in all | runs/17; runs/14 |
+| power, virus workload at TT | estimate 30 mW per slice | slice 50.7 mW | runs/17 |
 | throughput | one beat per cycle per slice | 1000 per mille | runs/15 |
 | latency, ingress to egress | at most 12 cycles | 10 cycles | runs/15 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/15 |
 | line and branch coverage | 90% | slice 99.6%, 99.4% | runs/15 |
-| slice cells | about 24,000 (ceiling 48,000) | 37,390 synthesized, 41,073 placed | runs/15 |
-| top cells, own logic | about 15,000 (ceiling 30,000 synthesized) | 24,781 synthesized, 32,987 placed, 42,193 after the tree with 6,516 hold buffers | runs/16 |
-| slice outline | 2.5 : 1 at 54%, at most 17,300 um2 | 82.944 x 205.2 um (17,020 um2), 53.6%, aspect 2.47 | runs/15, `make check-utilization` |
-| SLVT share | at most 25% | slice 1.6% | `make check-slvt`, runs/15 |
-| scan chains | every chain shifts | slice 4 chains, 7,850 flops | `make check-scan-osi_slice`, runs/15 |
-| control outputs after reset | never unknown | slice passes | `make check-reset-osi_slice`, runs/15 |
+| slice cells | about 24,000 (ceiling 48,000) | 37,390 synthesized, 42,946 standard cells placed with ties, hold and ECO cells | runs/17, `make check-slvt` |
+| top cells, own logic | about 15,000 (ceiling 30,000 synthesized) | 24,781 synthesized; on the final slice views 6,004 hold buffers after the tree | runs/16; runs/17 |
+| slice outline | 2.5 : 1 at 54%, at most 17,300 um2 | 82.944 x 205.2 um (17,020 um2), 54.5%, aspect 2.47 | runs/17, `make check-utilization` |
+| SLVT share | at most 25% | slice 7.4% | `make check-slvt` (slice part), runs/17 |
+| scan chains | every chain shifts | slice 4 chains, 7,850 flops | `make check-scan-osi_slice`, runs/17 |
+| control outputs after reset | never unknown | slice passes | `make check-reset-osi_slice`, runs/17 |
 | power virus toggle rate | | slice 0.140, top 0.147 per bit and cycle (RTL) | `make LEVEL-virus`, doc/testplan.rst |
 
 ## Release
 
-No release 1.0 was made. `signoff run signoff/osi_slice.toml --release`
-on the closure slice (layout of 9a3975f) gives SIGNOFF FAIL, 27 checks
-passed, failed on slack and electrical, the two open items above. The top
-has no routed layout of the closure flow, so its release run was not
-made. The hand-off targets (`make LEVEL-handoff`, `LEVEL-reports`,
-`LEVEL-virus`) and the integration
+No release 1.0 was made. The last `signoff run signoff/osi_slice.toml
+--release` was on the closure slice of 9a3975f (SIGNOFF FAIL, 27 checks
+passed, failed on slack and electrical). It was not run on the layout of
+fb2448f, whose recorded run already fails on two slew pins, and the top
+has no finished layout, so it has no release run. The hand-off targets
+(`make LEVEL-handoff`, `LEVEL-reports`, `LEVEL-virus`) and the integration
 notes (doc/integration.rst) are in place; the slice's views build from its
 final database, and the top's need its final layout.
 

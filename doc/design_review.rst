@@ -199,9 +199,11 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        stages of 50 ps or more, 262 ps with the derate, and 298 to 326 ps
        scaled from the first pass.
      - serious
-     - Port at the leaves' balance point, wide double-spaced trunk wires,
-       drivers and spacing from measured SS stage delays; 300 ps to the
-       slice pins and 250 ps inside the slice, 550 ps in all.
+     - Port at the leaves' balance point, double-spaced trunk wires (at the
+       layers' own width: the wide rule stops this OpenROAD's global router
+       with GRT-0228, runs/17), drivers and spacing from measured SS stage
+       delays; 300 ps to the slice pins and 250 ps inside the slice, 550 ps
+       in all.
      - slice tree stage (runs/13): 228.5 ps after the pin at the latest
        sink; top tree stage (runs/16): slice pins at 235.9 to 239.2 ps;
        ``make check-flat`` on both tree stages: 450.6 ps at SS (runs/16);
@@ -226,8 +228,9 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        buffers counted in the top's placed cells.
      - top tree stage (runs/16): 142 band groups within 8.4 ps of their
        targets, 6,516 hold buffers, flat hold +20.5 ps at SS and -1.0 ps at
-       FF; slice signoff hold +3.4 ps at FF (runs/15); the top's signoff
-       hold is open until it is routed
+       FF; slice signoff hold +4.8 ps (runs/17); the top routed on an
+       earlier slice's views read -28.3 ps before its ECO, which did not
+       finish (runs/17), so the top's signoff hold is open
    * - C4
      - With the SRAMs counted once the first pass's top grid reads about
        1.70% against a 1.7% share, before channel rows and hold buffers add
@@ -236,8 +239,9 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
      - The top's M8 and M9 are widened (power only), the slice keeps its
        straps and gets macro grids over the register files.
      - grid comparison (runs/14): slice register files 0.28 to 0.29%, top
-       slice pins 0.59 to 0.91%; signoff ir on the routed slice 0.47%
-       (runs/15); the top's signoff ir is open until it is routed
+       slice pins 0.59 to 0.91%; signoff ir on the routed slice 0.47% VDD
+       and 0.42% VSS (runs/17); the top's signoff ir is open until it is
+       finished
    * - C5
      - A 60 ps clock-path slew limit in the SDC would fail every register
        clock pin at SS, and the own check reads every tree pin.

@@ -232,3 +232,13 @@ Across the round the ECO's new route moved setup between -27 and +8 ps
 from its input (+9.1 to -17.7, +21.6 to +3.7, +21.6 to +5.1 ps at SS): the
 remaining misses on both levels need either a larger margin before routing
 or an ECO that keeps the route of untouched nets.
+
+A further ECO rule, not kept
+----------------------------
+
+A BUFx12f in place of leaving nets of over eight loads to their drivers
+(152 ECO buffers) gave setup +1.2 ps at SS in the finishing stage, and a
+``signoff run --record`` stopped once its electrical check had failed on
+the same two pins, now at 331.0 and 330.8 ps. The rule was taken back out
+of the flow, and the run's figures were not kept in runs/signoff.csv. The
+two nets need their loads split, or their drivers sized, before routing.

@@ -148,12 +148,12 @@ build/$(1)/5_route.odb: build/$(1)/keys/droute.key
 	$$(call run,$(1),openroad -no_init -exit flow/droute.tcl,5_route)
 	@test -s $$@
 
-$(call key_rule,$(1),eco,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_FINAL_LIBS) flow/eco.tcl build/$(1)/5_route.odb)
+$(call key_rule,$(1),eco,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_FINAL_LIBS) flow/eco.tcl flow/extraction.tcl build/$(1)/5_route.odb)
 build/$(1)/5_eco.odb: build/$(1)/keys/eco.key
 	$$(call run,$(1),openroad -no_init -exit flow/eco.tcl,5_eco,$(SLICE_VIEWS))
 	@test -s $$@
 
-$(call key_rule,$(1),finish,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_FINAL_LIBS) flow/finish.tcl build/$(1)/5_eco.odb)
+$(call key_rule,$(1),finish,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_FINAL_LIBS) flow/finish.tcl flow/extraction.tcl build/$(1)/5_eco.odb)
 build/$(1)/6_final.odb: build/$(1)/keys/finish.key
 	$$(call run,$(1),openroad -no_init -exit flow/finish.tcl,6_finish,$(SLICE_VIEWS))
 	@test -s $$@

@@ -2,6 +2,7 @@
 # and setup repair of what misses, rerouting only the nets that changed
 source [file dirname [info script]]/common.tcl
 source $flow_dir/$level.tcl
+source $flow_dir/extraction.tcl
 
 # A layout that keeps its router violations (DROUTE_END_ITER below 64) gets
 # no ECO, because the ECO's detailed routing would take up all of them again
@@ -37,10 +38,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $renamed nets renamed apart from their cells"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+extract_to_spef $build_dir/5_route.spef
 tee -file $report_dir/eco_slack.rpt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/eco_slack.rpt {report_worst_slack -min -digits 1}
 tee -append -file $report_dir/eco_slack.rpt {report_tns -digits 1}
@@ -111,6 +109,22 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Guides: the global router follows the changes from here on, and gives new
+# guides only to the nets that they touch; every other net keeps the guide
+# that it was routed on. A fresh global route of the whole design moved
+# untouched nets: the net of s1_beat[0] went from 15.3 to 22.3 fF of wire
+# and from 225 to 331 ps of slew at SS, past the 320 ps limit (runs/18),
+# and setup moved by -27 to +8 ps from one ECO to the next (runs/17).
+# The adjustments are those of the global route stage.
+set route_adjustments {M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15}
+if {$top eq "chondrite_osi"} {
+  lappend route_adjustments M7 0.15
+}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # Setup is reported, not repaired. On the routed slice every form of
 # repair_timing -setup crashed this build of OpenROAD or stopped: rebuffering
@@ -198,32 +212,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+global_route -end_incremental -congestion_iterations 50
+elapsed "incremental global route"
+
 # The router crashed on the routed slice when only the touched nets were
 # taken up again, with guides that missed some of their pins. Every signal
-# wire is taken up instead, and the whole design is routed again from fresh
-# guides, which costs one global and one detailed route. The adjustments
-# are those of the global route stage.
+# wire is taken up instead and routed again on its guide, which costs one
+# detailed route.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set route_adjustments {M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15}
-if {$top eq "chondrite_osi"} {
-  lappend route_adjustments M7 0.15
-}
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 write_db $build_dir/5_eco.odb
 
 # Slack after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-read_spef $build_dir/5_eco.spef
+extract_to_spef $build_dir/5_eco.spef
 tee -append -file $report_dir/eco_slack.rpt {puts "after the ECO"}
 tee -append -file $report_dir/eco_slack.rpt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/eco_slack.rpt {report_worst_slack -min -digits 1}

@@ -1,6 +1,7 @@
 # Finishing: fill, final checkpoint, netlist, parasitics and reports
 source [file dirname [info script]]/common.tcl
 source $flow_dir/$level.tcl
+source $flow_dir/extraction.tcl
 
 load_design {ss ff tt} $build_dir/5_eco.odb
 set ::clock_tree_built 1
@@ -47,11 +48,8 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 
-# Parasitics of each corner from the kit's extraction rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+# Parasitics from the kit's extraction rules (one set for every corner)
+extract_to_spef $build_dir/6_final.spef
 
 set file [open $report_dir/final_slack.rpt w]
 foreach corner {ss tt ff} {

@@ -351,3 +351,14 @@ the numbered files in this folder.
      - not run
      - 9,410 hold buffers
      - 787.968 x 285.12 die
+   * - slice, ECO on kept guides, recorded (18)
+     - osi_slice
+     - RTL of 62f6b4b, flow of ff14143
+     - signoff, SIGNOFF PASS
+     - +21.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,054 ECO delay cells, 150 ECO buffers
+     - 17,020 die

@@ -26,10 +26,10 @@ osi_slice,core_area_um2,16754.2
 osi_slice,die_area_um2,17020.1
 osi_slice,excepted_endpoints,0
 osi_slice,exceptions,3
-osi_slice,hold_slack_ns,0.004759
+osi_slice,hold_slack_ns,0.0065
 osi_slice,period_ns,0.941
-osi_slice,power_mw,50.656
-osi_slice,setup_slack_ns,0.008974
+osi_slice,power_mw,50.6349
+osi_slice,setup_slack_ns,0.021016
 osi_slice,synth_cells,37390
 osi_slice,timed_endpoints,27054
-osi_slice,wire_length_um,385401
+osi_slice,wire_length_um,383832

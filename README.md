@@ -25,19 +25,15 @@ and a router set up for convergence (runs/13 to runs/16); the second round
 (runs/17) took the slice's slack and slew misses apart class by class and
 routed the top. Open items stand in signoff/pending, each with its figure.
 
-- Slice (`osi_slice`), RTL of 62f6b4b, flow of fb2448f: `signoff run
-  --record` gives **SIGNOFF FAIL**, 27 checks passed, failed only on electrical: two
-  pins at 323.8 and 323.6 ps against the 320 ps slew limit at SS, on nets
-  of over eight loads that the ECO leaves to their drivers (runs/17). Slack
-  passes at every corner and mode (setup +9.0 ps, hold +4.8 ps), with
-  routing, DRC, LVS, clocks, IR (0.47% VDD, 0.42% VSS against 0.7%), bench,
-  gate-level runs, mutants and coverage. The pending row now lists the two
-  pins. Its finishing stage reads setup
-  +5.1 ps at SS and hold +29.8, +16.0 and +7.2 ps at SS, TT and FF.
-  Routing, DRC, LVS, clocks and IR pass in every recorded run of this
-  round. The round's earlier recorded runs failed on a left-over slack row
-  and 51 slew pins (bc174c8), on 0.35 fs of hold and 11 slew pins
-  (506883d), and on 6 and then 3 slew pins (d01b825 and its ECO rules).
+- Slice (`osi_slice`), RTL of 62f6b4b, flow of ff14143: `signoff run
+  --record` gives **SIGNOFF PASS** (28 checks passed, 6 not applicable;
+  runs/18). Setup +21.0 ps and hold +6.5 ps, worst slew 299.3 ps against
+  320 ps, clock-pin slew 48.0 ps at TT, IR 0.467% VDD and 0.416% VSS
+  against 0.7%, power 50.6 mW at the virus workload; routing, DRC, LVS,
+  bench, gate-level runs, mutants and coverage pass. The last misses of
+  runs/17 (two pins 3.8 ps over the slew limit) came from the ECO's fresh
+  global route, which rerouted nets that it had not touched; the ECO now
+  keeps every untouched net's guide.
 - Top (`chondrite_osi`): routed on the views of the slice of 506883d with
   no global-route overflow and 3 router violations; setup -10.7 ps and hold
   -28.3 ps through a SPEF before its ECO. The ECO was killed twice by the

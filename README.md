@@ -79,14 +79,14 @@ top of runs/17):
 
 ## Release
 
-No release 1.0 was made. The last `signoff run signoff/osi_slice.toml
---release` was on the closure slice of 9a3975f (SIGNOFF FAIL, 27 checks
-passed, failed on slack and electrical). It was not run on the layout of
-fb2448f, whose recorded run already fails on two slew pins, and the top
-has no finished layout, so it has no release run. The hand-off targets
-(`make LEVEL-handoff`, `LEVEL-reports`, `LEVEL-virus`) and the integration
-notes (doc/integration.rst) are in place; the slice's views build from its
-final database, and the top's need its final layout.
+Release 1.0 is not complete: the slice is released, the top is not.
+
+- `osi_slice`, commit ff14143 (RTL of 62f6b4b): `signoff run
+  signoff/osi_slice.toml --release` gives **SIGNOFF PASS** (29 checks
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults), on the
+  layout whose recorded run is in runs/18. Its hand-off views build with
+  `make osi_slice-handoff`.
+- `chondrite_osi`: no release run yet (see Status).
 
 ## Tools
 

@@ -146,7 +146,16 @@ foreach round {1 2} {
     lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   foreach {pin_name slack} $misses {
-    set pin [get_pins $pin_name]
+    # An endpoint is a cell's input pin or an output port of the level (the
+    # top's tag_ready ports)
+    set pin [get_pins -quiet $pin_name]
+    set bterm NULL
+    if {$pin eq ""} {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm eq "NULL"} {
+        error "ECO: hold endpoint $pin_name is neither a pin nor a port"
+      }
+    }
     set miss [expr {$hold_margin - $slack}]
     # The cell adds about its SS delay to setup: a buffer for the smallest
     # misses, since an HB1xp67 (62 ps at SS) in front of the inputs' first
@@ -161,9 +170,34 @@ foreach round {1 2} {
     } else {
       lassign {HB4xp67_ASAP7_75t_L 135} cell needed
     }
-    set setup [get_property $pin slack_max]
+    if {$bterm ne "NULL"} {
+      set port [get_ports $pin_name]
+      set setup INF
+      foreach path [find_timing_paths -path_delay max -to $port] {
+        set setup [get_property $path slack]
+      }
+    } else {
+      set setup [get_property $pin slack_max]
+    }
     if {$setup ne "INF" && $setup < $needed} {
       puts "ECO: no delay cell for $pin_name, hold $slack ps, setup $setup ps"
+      continue
+    }
+    if {$bterm ne "NULL"} {
+      # A port takes the cell on its whole net, which must have no other load
+      set net [$bterm getNet]
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr others
+        }
+      }
+      if {$others > 0} {
+        puts "ECO: no delay cell for port $pin_name, hold $slack ps: its net has $others other loads"
+        continue
+      }
+      set name eco_hold_[incr inserted]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_net
       continue
     }
     set name eco_hold_[incr inserted]

@@ -3,7 +3,8 @@
 #   make LEVEL-handoff          build/LEVEL/handoff: GDS, LEF, Liberty at SS, TT and FF,
 #                               netlist, SPEF for each corner and the SDC of each mode
 #   make LEVEL-reports          build/LEVEL/reports/signoff: setup, hold, slew and
-#                               capacitance at each mode and corner, worst paths, IR summary
+#                               capacitance at each mode and corner, worst paths, IR summary,
+#                               and excerpts.txt (committed as runs/reports/LEVEL.txt)
 #   make LEVEL-virus            build/LEVEL/virus: the power virus as a VCD of the RTL,
 #                               and its toggle rate
 #
@@ -97,6 +98,8 @@ $(1)-reports:
 	@rm -f $(call handoff_out,$(1))/reports/signoff/*.summary
 	@cat $(call handoff_out,$(1))/reports/signoff/summary.rpt
 	$(PYTHON) scripts/ir_summary.py $$(IR_RUNS)/$(1) $(call handoff_out,$(1))/reports/signoff/ir.rpt
+	$(PYTHON) scripts/report_excerpts.py $(call handoff_out,$(1))/reports/signoff $(1) \
+	  $(call handoff_out,$(1))/reports/signoff/excerpts.txt
 .PHONY: $(1)-reports
 endef
 $(foreach level,$(LEVELS),$(eval $(call reports_rule,$(level))))

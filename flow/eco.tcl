@@ -16,7 +16,6 @@ if {$::env(DROUTE_END_ITER) < 64} {
 load_design {ss ff} $build_dir/5_route.odb
 set ::clock_tree_built 1
 set ::flow_repair 1
-read_constraints
 set_dont_use_cells
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -39,6 +38,13 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $renamed nets renamed apart from their cells"
 extract_to_spef $build_dir/5_route.spef
+# The SDC after the parasitics: its port budgets count from the register
+# whose clock arrives at the mean (at_mean_arrival), chosen when the SDC is
+# read. Read before the parasitics, it chose a register of the top that
+# arrives 17 ps later at FF than the one that signoff chooses, which reads
+# the parasitics first: the top's ECO and finishing stage read hold +4.5 ps
+# where signoff read -12.6 ps at FF, on 513 input paths (runs/18).
+read_constraints
 tee -file $report_dir/eco_slack.rpt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/eco_slack.rpt {report_worst_slack -min -digits 1}
 tee -append -file $report_dir/eco_slack.rpt {report_tns -digits 1}
@@ -206,6 +212,16 @@ foreach round {1 2} {
 }
 puts "ECO: $inserted delay cells for hold"
 set dbu [$block getDbUnitsPerMicron]
+# A pin's place in database units: its shapes' centre, or its cell's origin
+# (a slice's pins lie far from its origin)
+proc eco_pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
 set slew_buffers 0
 foreach net_name $slew_nets {
   set net [get_nets $net_name]
@@ -221,11 +237,24 @@ foreach net_name $slew_nets {
     puts "ECO: net $net_name has [llength $loads] loads, left to its driver"
     continue
   }
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  lassign [$inst getLocation] x y
+  # The buffer stands halfway from the driver to its loads' centre, so that
+  # each half of a long wire carries a quarter of its RC. Beside the driver
+  # it left the whole wire behind it: on the top a BUFx4 there drove 45 fF
+  # and 7.3 kOhm to one load at 685 ps of slew, and another made a 51 fF net
+  # into slice 1 that flat timing failed by 69.5 ps (runs/18).
+  lassign [eco_pin_xy $driver] x y
+  set load_x 0.0
+  set load_y 0.0
+  foreach load $loads {
+    lassign [eco_pin_xy $load] lx ly
+    set load_x [expr {$load_x + $lx}]
+    set load_y [expr {$load_y + $ly}]
+  }
+  set load_x [expr {$load_x / [llength $loads]}]
+  set load_y [expr {$load_y / [llength $loads]}]
   set name eco_slew_[incr slew_buffers]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
 }
 puts "ECO: $slew_buffers buffers for slew"

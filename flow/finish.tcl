@@ -5,7 +5,6 @@ source $flow_dir/extraction.tcl
 
 load_design {ss ff tt} $build_dir/5_eco.odb
 set ::clock_tree_built 1
-read_constraints
 
 # Scan stitching takes a tied output port off its tie net, which keeps the
 # port's name, and a written netlist would then drive the port from the tie
@@ -50,6 +49,8 @@ write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 
 # Parasitics from the kit's extraction rules (one set for every corner)
 extract_to_spef $build_dir/6_final.spef
+# The SDC after the parasitics, as signoff reads them (eco.tcl)
+read_constraints
 
 set file [open $report_dir/final_slack.rpt w]
 foreach corner {ss tt ff} {

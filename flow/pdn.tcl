@@ -12,6 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source $flow_dir/pdn_$level.tcl
 pdngen
+# A level may mend pdngen's shapes (pdn_osi_slice.tcl)
+if {[info procs pdn_finish] ne ""} {
+  pdn_finish
+}
 elapsed pdngen
 
 check_supplies

@@ -10,27 +10,25 @@ add_pdn_stripe -grid core -layer M6 {*}$strap_m6
 add_pdn_stripe -grid core -layer M7 -width $power_m7_width -spacing $power_m7_spacing \
   -pitch $power_m7_pitch -offset [expr {$power_m7_offset - $core_margin_x}]
 
-# M8 and M9 carry power alone, so they are as wide as the kit allows. M8
-# straps are 2 um (the layer's widest) with the 1 um spacing that width
-# needs, so the two rails cover two thirds of the layer and spread each
-# bump's current sideways to the slices between its columns. M9 straps run
-# centred under the bump columns (pdngen's offset places a strap's centre
-# line), VDD and VSS staggered by half the bump pitch, and are as wide as a
-# bump pad, so each pad lands on its strap over its whole footprint.
+# M8 and M9 carry power alone. M8 straps are 2 um (the layer's widest) with
+# the 1 um spacing that width needs, so the two rails cover two thirds of
+# the layer and spread each bump's current sideways to the slices between
+# its columns. M9 runs as eight fingers of 2 um, 1 um apart, centred on each
+# bump column (pdngen's offset places a strap's centre line), VDD and VSS
+# staggered by half the bump pitch: a 16 um bump pad lands on the middle
+# six. A single 16 um strap broke the deck's M9.W.5 (2 um at most) 31 times
+# in the top's DRC (runs/18).
 set m8_width 2.0
 set m8_pitch 6.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset 2.0
-set m9_width 16.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_offset - $core_margin_x}]
-
-set flank_width 2.0
-set flank_gap 1.0
-set flank_shift [expr {$m9_width / 2 + $flank_gap + $flank_width / 2}]
-foreach side {-1 1} {
-  add_pdn_stripe -grid core -layer M9 -width $flank_width -spacing [expr {$bump_pitch / 2 - $flank_width}] \
-    -pitch $bump_pitch -offset [expr {fmod($bump_offset + $side * $flank_shift + $bump_pitch, $bump_pitch) - $core_margin_x}]
+set m9_width 2.0
+set m9_finger_pitch 3.0
+set m9_fingers 8
+for {set finger 0} {$finger < $m9_fingers} {incr finger} {
+  set shift [expr {($finger - ($m9_fingers - 1) / 2.0) * $m9_finger_pitch}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
+    -pitch $bump_pitch -offset [expr {fmod($bump_offset + $shift + $bump_pitch, $bump_pitch) - $core_margin_x}]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -33,7 +33,7 @@ define_pdn_grid -name regfile -macro -cells $regfile_masters -voltage_domains CO
   -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid regfile -layer M5 -width $regfile_width -spacing [expr {$regfile_pair - $regfile_width}] \
   -pitch $regfile_pitch -offset [expr {fmod($regfile_middle - $regfile_pair / 2, $regfile_pitch)}]
-add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid regfile -layers {M5 M6}
 
 # Template SRAM: at 3.7 mW over 33 x 47 um it draws a ninth of a register
@@ -41,4 +41,87 @@ add_pdn_connect -grid regfile -layers {M5 M6}
 # land on its M4 pins, are enough
 define_pdn_grid -name template -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid template -layers {M4 M5}
+add_pdn_connect -grid template -layers {M4 M5} -max_rows 1
+
+# The register files' and the template's M4 power pins are 0.096 um tall,
+# and pdngen draws each V4 via's M4 landing as its whole overlap with the
+# pin, 0.216 x 0.096 um: a height of four minimum widths, which the deck's
+# M4.W.3 forbids (an M4 width may not be an even multiple of 0.024 um). The
+# top's DRC found 2,803 such markers in the slices, and a probe of one
+# register file window of the slice alone found 310 (runs/18). The vias
+# have one row of cuts (-max_rows 1 above), and once the grid is built each
+# of their M4 landings is cut to 0.072 um, three minimum widths, centred on
+# the pin, which still holds the cut with 0.024 um to spare on each side.
+proc pdn_finish {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m4 [$tech findLayer M4]
+  set v4 [$tech findLayer V4]
+  set unit [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
+  set replaced {}
+  foreach via [$block getVias] {
+    set boxes [$via getBoxes]
+    set m4_box ""
+    set cut_low ""
+    set cut_high ""
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq $m4} {
+        set m4_box $box
+      } elseif {$layer eq $v4} {
+        if {$cut_low eq "" || [$box yMin] < $cut_low} {
+          set cut_low [$box yMin]
+        }
+        if {$cut_high eq "" || [$box yMax] > $cut_high} {
+          set cut_high [$box yMax]
+        }
+      }
+    }
+    if {$m4_box eq "" || $cut_low eq ""} {
+      continue
+    }
+    set height [expr {[$m4_box yMax] - [$m4_box yMin]}]
+    if {$height % (2 * $unit) != 0} {
+      continue
+    }
+    set new_height [expr {$height - $unit}]
+    set middle [expr {([$m4_box yMax] + [$m4_box yMin]) / 2}]
+    set low [expr {$middle - $new_height / 2}]
+    set high [expr {$middle + $new_height / 2}]
+    if {$cut_low < $low || $cut_high > $high} {
+      error "pdn: via [$via getName] has cuts from $cut_low to $cut_high, outside an M4 landing of $low to $high"
+    }
+    set copy [odb::dbVia_create $block "[$via getName]_m4odd"]
+    foreach box $boxes {
+      if {$box eq $m4_box} {
+        odb::dbBox_create $copy $m4 [$box xMin] $low [$box xMax] $high
+      } else {
+        odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    dict set replaced [$via getName] $copy
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || ![dict exists $replaced [$via getName]]} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire [dict get $replaced [$via getName]] $x $y $shape
+        incr count
+      }
+    }
+  }
+  puts "pdn: [dict size $replaced] via definitions and $count vias with an M4 landing of an odd number of minimum widths"
+}

@@ -29,10 +29,12 @@ puts -nonewline $file $text
 close $file
 set ::writing_views 1
 set ::clock_tree_built [expr {$stage ne "place"}]
-read_constraints
+# The SDC after the parasitics, as signoff reads them (eco.tcl)
 if {$stage eq "final"} {
   read_spef $build_dir/6_final.spef
+  read_constraints
 } else {
+  read_constraints
   estimate_parasitics -placement
 }
 

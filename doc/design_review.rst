@@ -206,8 +206,8 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        in all.
      - slice tree stage (runs/13): 228.5 ps after the pin at the latest
        sink; top tree stage (runs/16): slice pins at 235.9 to 239.2 ps;
-       ``make check-flat`` on both tree stages: 450.6 ps at SS (runs/16);
-       on routed layouts not yet run, since the top is not routed
+       ``make check-flat`` on both final layouts: 461.9, 377.5 and
+       334.7 ps at SS, TT and FF (runs/18): met
    * - C2
      - 15 ps between slice pins plus the 88 ps measured inside the slice is
        103 ps before any top flop counts; mixing early and late derates
@@ -217,8 +217,8 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        at each corner, with OCV in the slack; every slice sink passes the
        same number of stages, and SRAM clock pins are balanced.
      - slice tree stage (runs/13): every sink six stages from the pin, spread
-       58.0 ps; ``make check-flat`` skew on both tree stages 96.5, 80.6 and
-       86.3 ps at SS, TT and FF (runs/16)
+       58.0 ps; ``make check-flat`` skew on both final layouts 93.5, 87.3
+       and 85.7 ps at SS, TT and FF (runs/18): met
    * - C3
      - A south-band flop early in the slice's window launching into an
        ingress register late in it fails hold at FF over 3,200 exposed bits.
@@ -227,10 +227,13 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        data with, from the slice's timing view; hold at FF budgeted; hold
        buffers counted in the top's placed cells.
      - top tree stage (runs/16): 142 band groups within 8.4 ps of their
-       targets, 6,516 hold buffers, flat hold +20.5 ps at SS and -1.0 ps at
-       FF; slice signoff hold +4.8 ps (runs/17); the top routed on an
-       earlier slice's views read -28.3 ps before its ECO, which did not
-       finish (runs/17), so the top's signoff hold is open
+       targets; final layouts (runs/18): 6,246 hold buffers and 1,016 ECO
+       delay cells at the top, flat hold +2.1 ps at SS and +0.5 ps at FF,
+       slice signoff hold +6.5 ps; the top's signoff hold fails by 12.6 ps
+       at FF on 513 input-port paths (the flow read the SDC's port
+       reference before the parasitics, fixed in 346a115, not yet
+       rebuilt), and the band flops of slice 7 sit 48.9 ps from the port
+       registers' mean at SS against signoff's 47.05 ps: open
    * - C4
      - With the SRAMs counted once the first pass's top grid reads about
        1.70% against a 1.7% share, before channel rows and hold buffers add
@@ -239,17 +242,20 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
      - The top's M8 and M9 are widened (power only), the slice keeps its
        straps and gets macro grids over the register files.
      - grid comparison (runs/14): slice register files 0.28 to 0.29%, top
-       slice pins 0.59 to 0.91%; signoff ir on the routed slice 0.47% VDD
-       and 0.42% VSS (runs/17); the top's signoff ir is open until it is
-       finished
+       slice pins 0.59 to 0.91%; signoff ir on the final layouts (runs/18):
+       slice 0.467% VDD and 0.416% VSS, top 1.12% VDD and 0.95% VSS, 1.59%
+       in all against 2.4%: met. The top's 16 um M9 straps break M9's 2 um
+       maximum width; the fingers that replace them (346a115) are not yet
+       judged for IR
    * - C5
      - A 60 ps clock-path slew limit in the SDC would fail every register
        clock pin at SS, and the own check reads every tree pin.
      - minor
      - 60 ps at TT stays signoff's bar at the registers; the tree meets the
        SS figure at every tree pin; the SDC sets no clock-path limit.
-     - signoff clocks on the routed slice, 50.1 ps at TT (runs/15); the
-       top's and ``make check-clock-slew`` wait for the routed top
+     - ``make check-clock-slew`` on both final layouts: register clock
+       pins at TT slice 48.0 ps, top 37.5 ps, every tree pin within its SS
+       figure (runs/18): met
    * - C6
      - The leaves balance at x = 373.2 um, and a port in the channel at
        x = 419.9 um adds 46.7 um, 20 to 26 ps, to every path.

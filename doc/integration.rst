@@ -150,16 +150,16 @@ over every flop and SRAM clock pin of both levels.
      - 228.5 ps at the slice's tree stage (runs/13)
    * - insertion delay, top port to every sink, SS (550 ps planned)
      - 600 ps
-     - 450.6 ps, flat at the tree stages of both levels (runs/16)
+     - 461.9 ps, flat on the final layouts of both levels (runs/18)
    * - insertion delay, TT and FF
      - 600 ps
-     - 353.6 and 306.2 ps, flat at the tree stages (runs/16)
+     - 377.5 and 334.7 ps, flat on the final layouts (runs/18)
    * - skew at each corner (15 ps between slice pins, 60 ps inside a slice, 25 ps in hand)
      - 100 ps
-     - 96.5, 80.6 and 86.3 ps at SS, TT and FF, flat at the tree stages (runs/16)
+     - 93.5, 87.3 and 85.7 ps at SS, TT and FF, flat on the final layouts (runs/18)
    * - register clock pin slew, TT
      - 60 ps
-     - slice 50.1 ps on its routed layout (runs/15); top not routed
+     - slice 48.0 ps, top 37.5 ps on the final layouts (runs/18)
 
 Port budgets
 ------------
@@ -290,9 +290,9 @@ divided by 75 (for example, 500 mW at 0.70 V draws 0.71 A, or 9.5 mA a site).
 ====================================  ==========================================
 power at the virus load (TT)          figure
 ====================================  ==========================================
-slice (``osi_slice``)                 50.3 mW, of which the SRAMs 27.2 mW (runs/15)
-top, slices included                  open: the top has no routed layout
-current per VDD site                  open: the top has no routed layout
+slice (``osi_slice``)                 50.6 mW (signoff's power check, runs/18)
+top, slices included                  430.0 mW (signoff's power check, runs/18)
+current per VDD site                  0.614 A over 75 sites, 8.2 mA a site
 ====================================  ==========================================
 
 Power virus
@@ -415,14 +415,23 @@ sign-off run fails the target.
 Open items
 ----------
 
-- The top has no finished layout of the closure flow. It was routed on the
-  views of an earlier slice (no global-route overflow, 3 router violations,
-  setup -10.7 ps and hold -28.3 ps before its ECO), but its ECO did not
-  finish (runs/17). Its timing, IR, power and the current per bump site are
-  open, and the clock figures above come from the tree stages with
-  estimated parasitics.
-- The slice's last recorded run passes slack at every corner and mode and
-  leaves two pins 3.8 ps over the 320 ps slew limit at SS (runs/17).
+- The top's layout of runs/18 fails signoff on DRC, hold at its input
+  ports, port-register skew and slew (signoff/pending): 2,803 M4.W.3
+  markers inside the slices at the macro grids' via landings on the SRAM
+  power pins, 31 M9.W.5 markers on the 16 um M9 straps, hold -12.6 ps at
+  FF on 513 input paths, 48.9 ps of port-register skew against 47.05 ps,
+  and 22 pins over the slew limit. The flow of 346a115 carries the fixes
+  for all but the skew (2 um M9 fingers, odd-width via landings, the SDC
+  read after the parasitics, ECO buffers halfway along long wires); it has
+  not yet been routed. Port budgets, IR and power above are those of the
+  runs/18 layouts; the M9 fingers change the bump pads' landing and must be
+  judged for IR again.
+- The slice's recorded and release runs pass, but its layout carries the
+  M4.W.3 markers above (a probe of its own GDS finds 310 in one
+  register-file window); signoff's DRC of the slice samples a fifth of its
+  windows and did not draw them.
+- Flat timing fails at SS on one endpoint, -69.5 ps into slice 1's
+  ``cfg_addr[4]`` (runs/18).
 - The chip's bump array: the top's drop differs by about 0.3% between
   slices under a 50 um bump pitch, and a pattern set from the slice pitch
   evens it out but leaves the 50 um pitch (runs/14).

@@ -76,3 +76,141 @@ slice:
 Own checks on this layout: ``make check-utilization`` (54.5%, aspect 2.47),
 ``make check-scan-osi_slice`` (4 chains, 7,850 flops, SCAN SHIFT PASS) and
 ``make check-reset-osi_slice`` (RESET X PASS).
+
+Slice released
+--------------
+
+``signoff run signoff/osi_slice.toml --release`` on the same layout
+(ff14143), in its own output folder:
+
+::
+
+  SIGNOFF PASS osi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top on the final slice's views
+------------------------------
+
+With the slice's views rewritten from its final layout, the top rebuilt
+from placement (its netlist, floorplan and grid were unchanged in content)
+with the flow of cb559cf, ``THREADS=8`` and detailed routing at 13 threads,
+alone on the machine except for the slice's signoff runs:
+
+- placement 170 s, tree 106 s, hold stage 99 s: 6,239 hold buffers in the
+  first round and 7 in the second, 416 buffers from the slew repair after
+  it; 43,607 standard cells after the hold stage (24,781 synthesized).
+- global route: no overflow, setup **+41.4 ps** at SS (the top of runs/17,
+  on earlier slice views, read -28.6 and -20.9 ps here).
+- detailed route: 48 minutes, violations 5,166, 540, 350, 5 and 0 after
+  each iteration, peak 21.5 GB.
+- ECO: the first attempt stopped at once on an output port among the hold
+  endpoints (``tag_ready[7]``), which the ECO took for a cell pin; a port
+  now takes its delay cell on its own net (cb559cf). Second attempt:
+  setup +20.8 ps and hold -19.1 ps through its SPEF before, 1,016 delay
+  cells for hold and 186 slew buffers, incremental global route 62 s,
+  detailed route 43 minutes on the kept guides (5,515, 647, 406, 23, 6, 6
+  and 0 violations, peak 23.9 GB); after it setup +24.5 ps and hold
+  +4.2 ps.
+- finishing stage: setup +24.5, +217.4 and +276.4 ps and hold +13.0, +8.8
+  and +4.4 ps at SS, TT and FF.
+
+Top, recorded
+-------------
+
+``signoff run signoff/chondrite_osi.toml --record`` on that layout (flow of
+cb559cf, slice of ff14143), with no pending row for the top's checks:
+
+::
+
+  SIGNOFF FAIL chondrite_osi (not signed off): 25 passed; failed: drc, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... synth_cells=24781 die_area_um2=2.2467e+05 cell_area_um2=6988.2 wire_length_um=7.8329e+05
+           power_mw=430.01 setup_slack_ns=0.024483 hold_slack_ns=-0.012564
+
+- passed: lock, size, design, equiv, structure, rtl, bench (16 runs),
+  coverage, gate-level runs (24), mutants, grid, macros, crossings, power
+  (430.0 mW with the eight slices), LVS, placement, parasitics, corners,
+  routing, exceptions, constrained, sdc, levels, goals and IR (1.12% on
+  VDD and 0.95% on VSS against 1.7%; runs/images/chondrite_osi_ir.png).
+  The run took 1 h 52 min.
+- drc: 2,803 markers of M4.W.3 (an M4 width may not be an even multiple of
+  0.024 um) and 31 of M9.W.5 (M9 at most 2 um wide), in 459 of 2,291
+  windows.
+
+  - M4.W.3: every marker lies inside a slice, on the V4 vias of the
+    register files' and the template's macro grids, whose M4 landings
+    pdngen draws as their whole overlap with the SRAMs' 0.096 um power
+    pins (0.216 x 0.096 um, four minimum widths). A probe of the slice's
+    own GDS, one 13 x 15 um window over a register file through the same
+    deck, found 310 of them. The slice's own signoff DRC passed on two
+    draws of 38 of its 189 windows (the recorded run and ``--only drc
+    --seed 2``), so the slice's SIGNOFF PASS stands with these markers in
+    its layout.
+  - M9.W.5: the top's 16 um M9 straps under the bump columns.
+
+- slack: hold -4.5 ps at SS, -7.6 ps at TT and -12.6 ps at FF, on input
+  paths (``in_just[6]`` into ``g_slice[3].in_just_s[0]``, ``tag_data[298]``
+  into ``g_slice[2].u_spine.u_tag_skid.spare_data[42]``; 513 endpoints at
+  FF, 2.27 ns in all). Setup passes. The flow's own finishing stage had read
+  hold +4.4 ps at FF. The cause: the SDC's port budgets count from the
+  register whose clock arrives at the mean (``at_mean_arrival``), chosen
+  when the SDC is read; the flow read the SDC before the parasitics and
+  chose ``g_slice[0].tag_chan_s[3]`` (270.7 ps at FF), signoff reads the
+  parasitics first and chose ``g_slice[5].cfg_addr_s[1]`` (253.6 ps). The
+  same layout timed in one FF session with the parasitics read first gives
+  -12.6 ps, as signoff.
+- clocks: port-register skew 48.9 ps at SS against 47.05 ps: 136 of
+  7,384 port registers, the worst ``g_slice[7].in_data_s[178]`` at 343.3 ps
+  against a mean of 392.2 ps: the top's ingress registers of slice 7,
+  which the tree stage balances to the slice registers they feed rather
+  than to the mean of all port registers (review row C3). Not yet fixed.
+- electrical: 22 pins over the 320 ps slew limit at SS (12 at TT, 8 at
+  FF), worst ``wire20811/A`` at 685.5 ps. The worst three are loads of
+  nets that the ECO's slew buffers drive: a BUFx4 beside the driver of a
+  long wire leaves the whole wire behind it (``eco_slew_13``: 45 fF and
+  7.3 kOhm to one load). The rest are scan input and scan enable tree
+  buffers, configuration read-back registers and placement buffers, 0.1
+  to 197 ps over.
+
+Own checks on the final layouts of both levels
+----------------------------------------------
+
+====================================  ==========================================================  =======
+check                                 result                                                      verdict
+====================================  ==========================================================  =======
+``make check-flat``                   SS: setup -69.5 ps on one endpoint, hold +2.1 ps; TT and    FAIL
+                                      FF pass (hold +0.5 ps at FF); core_clk insertion 461.9,
+                                      377.5 and 334.7 ps and skew 93.5, 87.3 and 85.7 ps at SS,
+                                      TT and FF (limits 600 and 100 ps)
+``make check-channels``               eight slices in one row, channels 10.368 um                 PASS
+``make check-slvt``                   slice 7.4%, top 6.3% (limit 25%)                            PASS
+``make check-scan-chondrite_osi``     40 chains, 73,179 flops shift                               PASS
+``make check-reset-chondrite_osi``    every control output known after reset                      PASS
+``make check-power-sources``          feed points on their wires, damaged copies caught           PASS
+``make check-clock-slew``             register clock pins at TT: slice 48.0 ps, top 37.5 ps (60   PASS
+                                      ps); every tree pin within its SS figure, both levels,
+                                      corners and modes
+====================================  ==========================================================  =======
+
+The flat setup miss runs from ``g_slice[1].cfg_addr_s[4]`` in slice 1's
+channel west to an inverter that placement left in the west column
+(x 37.9 um), and back east to slice 1's ``cfg_addr[4]`` pin through the
+ECO's BUFx4 beside that inverter: a 51.5 fF wire into the slice, whose
+first cell (a hold delay cell) then takes 551 ps. The top's own timing,
+through the slice's timing model, read +24.5 ps there.
+
+Fixes in the flow (346a115), built only through the power grid
+---------------------------------------------------------------
+
+- the SDC is read after the parasitics in the ECO, finishing and view
+  stages, as signoff reads it;
+- the ECO's slew buffer stands halfway from the driver to its loads'
+  centre;
+- the top's M9 is eight 2 um fingers, 1 um apart, per bump column (on the
+  power-grid stage every M9 shape is 2.0 um wide, both supplies in one
+  piece);
+- the slice's macro-grid vias have one row of cuts, and their M4 landings
+  are cut to 0.072 um, three minimum widths (on the power-grid stage 1,250
+  vias, both supplies in one piece).
+
+None of these has been routed or judged by signoff yet; the slice's
+rebuild with them had reached its hold stage when this record was written.

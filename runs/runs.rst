@@ -362,3 +362,14 @@ the numbered files in this folder.
      - 0
      - 1,054 ECO delay cells, 150 ECO buffers
      - 17,020 die
+   * - top on the final slice's views, recorded (18)
+     - chondrite_osi
+     - RTL of 62f6b4b, flow of cb559cf
+     - signoff, SIGNOFF FAIL (drc, slack, clocks, electrical)
+     - +41.4 global route, +24.5 signoff
+     - 0
+     - -12.6 at FF (513 input paths)
+     - 0
+     - 2,803 M4.W.3 (in the slices), 31 M9.W.5
+     - 43,607 after the hold stage, 1,016 ECO delay cells, 186 ECO buffers
+     - 787.968 x 285.12 die

@@ -1,21 +1,22 @@
 name,figure,value
-chondrite_osi,bench_cycles,23304
+chondrite_osi,bench_cycles,46709
 chondrite_osi,bench_latency_cycles,10
 chondrite_osi,bench_throughput_permille,1000
-chondrite_osi,bench_virus_end_ns,20698
-chondrite_osi,bench_virus_start_ns,18816
-chondrite_osi,cell_area_um2,6994.29
+chondrite_osi,bench_virus_end_ns,42623
+chondrite_osi,bench_virus_start_ns,40741
+chondrite_osi,cell_area_um2,6988.15
 chondrite_osi,core_area_um2,223569
 chondrite_osi,die_area_um2,224665
 chondrite_osi,excepted_endpoints,628
-chondrite_osi,exceptions,12
-chondrite_osi,hold_slack_ns,-0.125491
+chondrite_osi,exceptions,13
+chondrite_osi,hold_slack_ns,-0.012564
 chondrite_osi,max_delays_ns,18.941
 chondrite_osi,period_ns,0.941
-chondrite_osi,setup_slack_ns,-0.115919
+chondrite_osi,power_mw,430.014
+chondrite_osi,setup_slack_ns,0.024483
 chondrite_osi,synth_cells,24781
-chondrite_osi,timed_endpoints,56344
-chondrite_osi,wire_length_um,747302
+chondrite_osi,timed_endpoints,46057
+chondrite_osi,wire_length_um,783295
 osi_slice,bench_cycles,46709
 osi_slice,bench_latency_cycles,10
 osi_slice,bench_throughput_permille,1000

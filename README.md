@@ -19,62 +19,80 @@ buffered spine up every channel to the slice pins and the north band.
 
 ## Status
 
-The design is **not signed off**. The closure pass rebuilt both levels with
-a new clock entry and tree, new power grids, a reset pipeline in the slice
-and a router set up for convergence (runs/13 to runs/16); the second round
-(runs/17) took the slice's slack and slew misses apart class by class and
-routed the top. Open items stand in signoff/pending, each with its figure.
+The design is **not signed off**. The slice passes signoff and its release
+run; the top, built and routed on the final slice's views, fails signoff on
+DRC, hold at its input ports, port-register skew and slew (runs/18). Each
+cause is found and a fix is in the flow, built only through the power grid
+so far. Open items stand in signoff/pending, each with its figure.
 
 - Slice (`osi_slice`), RTL of 62f6b4b, flow of ff14143: `signoff run
-  --record` gives **SIGNOFF PASS** (28 checks passed, 6 not applicable;
-  runs/18). Setup +21.0 ps and hold +6.5 ps, worst slew 299.3 ps against
-  320 ps, clock-pin slew 48.0 ps at TT, IR 0.467% VDD and 0.416% VSS
-  against 0.7%, power 50.6 mW at the virus workload; routing, DRC, LVS,
-  bench, gate-level runs, mutants and coverage pass. The last misses of
-  runs/17 (two pins 3.8 ps over the slew limit) came from the ECO's fresh
-  global route, which rerouted nets that it had not touched; the ECO now
-  keeps every untouched net's guide.
-- Top (`chondrite_osi`): routed on the views of the slice of 506883d with
-  no global-route overflow and 3 router violations; setup -10.7 ps and hold
-  -28.3 ps through a SPEF before its ECO. The ECO was killed twice by the
-  out-of-memory killer beside slice runs, so the top has no finished layout
-  and no signoff verdict of the closure flow, and none on the final slice's
-  views. Its global route had stopped with GRT-0228 on the trunk's wide
-  rule and overflowed over the slices; both causes are fixed (runs/17).
-  The tree-stage flat figures of runs/16 stand.
+  --record` gives **SIGNOFF PASS** (28 checks passed, 6 not applicable),
+  and `--release` too (29 passed; runs/18). Setup +21.0 ps and hold
+  +6.5 ps, worst slew 299.3 ps against 320 ps, clock-pin slew 48.0 ps at
+  TT, IR 0.467% VDD and 0.416% VSS against 0.7%, power 50.6 mW at the
+  virus workload; routing, DRC, LVS, bench, gate-level runs, mutants and
+  coverage pass. **Weakness found after the pass**: the top's DRC, and a
+  probe of one register-file window of the slice's own GDS, find M4.W.3
+  markers (an M4 width of an even number of minimum widths) on the V4
+  vias of the slice's macro grids, where pdngen lands them on the SRAMs'
+  0.096 um power pins. Signoff's DRC of the slice samples 38 of its 189
+  windows and passed on two draws. The fix (one cut row and an M4 landing
+  of 0.072 um) is in the flow of 346a115, not yet routed.
+- Top (`chondrite_osi`), flow of cb559cf on the slice of ff14143: routed
+  to 0 violations, ECO on kept guides, setup +24.5 ps and hold +4.4 ps at
+  FF in its finishing stage. `signoff run --record` gives **SIGNOFF FAIL**
+  (25 passed; failed: drc, slack, clocks, electrical). Causes and fixes:
+  - drc: the slices' M4.W.3 markers above (2,803) and the top's 16 um M9
+    straps against M9's 2 um maximum (31); M9 is now eight 2 um fingers
+    per bump column (346a115).
+  - slack: hold -12.6 ps at FF on 513 input paths. The SDC's port budgets
+    count from a register chosen when the SDC is read, and the flow read
+    it before the parasitics, signoff after them: 17 ps apart at FF. The
+    flow now reads the SDC after the parasitics (346a115); read so, the
+    same layout gives signoff's -12.6 ps.
+  - electrical: 22 pins over 320 ps at SS, worst 685.5 ps, behind ECO
+    slew buffers placed beside the drivers of long wires; the buffer now
+    stands halfway along the wire (346a115).
+  - clocks: port-register skew 48.9 ps against 47.05 ps at SS (136 of
+    7,384 port registers, the band flops of slice 7 balanced to its
+    ingress registers 49 ps before the mean).
+- Own checks on the final layouts (runs/18): flat timing fails at SS on
+  one endpoint (setup -69.5 ps into slice 1's `cfg_addr[4]`, the same
+  ECO buffer cause) and passes at TT and FF, with core_clk insertion
+  461.9 ps and skew 93.5 ps at the worst corner; scan shift, four-state
+  reset, channels, SLVT, clock slew and IR feed points pass at both levels.
 - RTL: frozen at da9e75a, changed since only by the slice's reset pipeline
-  (62f6b4b), which signoff's timing report asked for. The top's ports see
-  the same reset timing.
-- CI (`.ci/run`, which calls `make ci`) passed at fb2448f in 16 min 43 s,
-  in a fresh checkout with an empty HOME, beside a slice ECO run.
+  (62f6b4b), which signoff's timing report asked for.
+- CI (`.ci/run`, which calls `make ci`) passed at cb559cf in 13 min 45 s,
+  in a fresh checkout with an empty HOME, beside the top's signoff run.
 
 Figures and the runs that made them (slice: the recorded signoff run of
-runs/17 on the layout of fb2448f, unless the row names runs/15 or runs/13;
-top: the tree-stage run of runs/16 on the flow of 53e14a5, and the routed
-top of runs/17):
+runs/18 on the layout of ff14143; top: the recorded signoff run of runs/18
+on the layout of cb559cf; own checks of runs/18 on both final layouts):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice +9.0 ps; top -10.7 ps routed before its ECO (slice views of 506883d), +16.4 ps flat at the tree stage | runs/17; runs/16 |
-| hold, SS, TT and FF | slack >= 0 | slice +4.8 ps (worst corner); top -28.3 ps routed before its ECO; flat +20.5 ps at SS, -1.0 ps at FF at the tree stage | runs/17; runs/16 |
-| insertion delay across levels | at most 600 ps | 450.6, 353.6, 306.2 ps at SS, TT, FF (tree stage, estimated parasitics) | `make check-flat PHYS_DATA=placed`, runs/16 |
-| skew across levels | within 100 ps | 96.5, 80.6, 86.3 ps at SS, TT, FF (tree stage) | runs/16 |
+| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice +21.0 ps; top +24.5 ps; flat -69.5 ps at SS on one endpoint, met at TT and FF | runs/18 |
+| hold, SS, TT and FF | slack >= 0 | slice +6.5 ps (worst corner); top -12.6 ps at FF (513 input paths), -7.6 ps at TT, -4.5 ps at SS; flat +2.1, +0.5 ps (SS, FF) | runs/18 |
+| insertion delay across levels | at most 600 ps | 461.9, 377.5, 334.7 ps at SS, TT, FF | `make check-flat`, runs/18 |
+| skew across levels | within 100 ps | 93.5, 87.3, 85.7 ps at SS, TT, FF | `make check-flat`, runs/18 |
 | slice tree, pin to sinks at SS | at most 250 ps, spread 60 ps | latest 228.5 ps, spread 58.0 ps at the tree stage | runs/13 |
-| top trunk to the slice pins | at most 300 ps, within 15 ps | 235.9 to 239.2 ps | runs/16 |
-| clock slew | 60 ps at TT | slice passes signoff's clocks check; 50.1 ps on the closure slice | runs/17; runs/15 |
-| detailed routing, DRC, LVS | clean | slice 0 violations, 0 markers, no short; top 3 router violations before its ECO, DRC and LVS not run | runs/17 |
-| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.47% VDD, 0.42% VSS (signoff); top 0.59 to 0.91% by a grid analysis set up as signoff's, not by signoff; about 1.4% in all | runs/17; runs/14 |
-| power, virus workload at TT | estimate 30 mW per slice | slice 50.7 mW | runs/17 |
-| throughput | one beat per cycle per slice | 1000 per mille | runs/15 |
-| latency, ingress to egress | at most 12 cycles | 10 cycles | runs/15 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/15 |
-| line and branch coverage | 90% | slice 99.6%, 99.4% | runs/15 |
-| slice cells | about 24,000 (ceiling 48,000) | 37,390 synthesized, 42,946 standard cells placed with ties, hold and ECO cells | runs/17, `make check-slvt` |
-| top cells, own logic | about 15,000 (ceiling 30,000 synthesized) | 24,781 synthesized; on the final slice views 6,004 hold buffers after the tree | runs/16; runs/17 |
-| slice outline | 2.5 : 1 at 54%, at most 17,300 um2 | 82.944 x 205.2 um (17,020 um2), 54.5%, aspect 2.47 | runs/17, `make check-utilization` |
-| SLVT share | at most 25% | slice 7.4% | `make check-slvt` (slice part), runs/17 |
-| scan chains | every chain shifts | slice 4 chains, 7,850 flops | `make check-scan-osi_slice`, runs/17 |
-| control outputs after reset | never unknown | slice passes | `make check-reset-osi_slice`, runs/17 |
+| top trunk to the slice pins | at most 300 ps, within 15 ps | 235.9 to 239.2 ps at the tree stage | runs/16 |
+| clock slew | 60 ps at TT | slice 48.0 ps, top 37.5 ps at the register clock pins | runs/18, `make check-clock-slew` |
+| port-register skew | signoff's 47.05 ps of the mean | slice 14.7 ps; top 48.9 ps at SS | runs/18 |
+| detailed routing, DRC, LVS | clean | slice 0 violations, DRC passed on 38 sampled windows, LVS clean; top 0 router violations, LVS clean, DRC 2,803 M4.W.3 (inside the slices) and 31 M9.W.5 markers | runs/18 |
+| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.467% VDD, 0.416% VSS; top 1.12% VDD, 0.95% VSS; 1.59% in all | runs/18 |
+| power, virus workload at TT | estimate 30 mW per slice | slice 50.6 mW; top 430.0 mW with the eight slices | runs/18 |
+| throughput | one beat per cycle per slice | 1000 per mille | runs/18 |
+| latency, ingress to egress | at most 12 cycles | 10 cycles | runs/18 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/18 |
+| line and branch coverage | 90% | slice 99.6%, 99.4% | runs/18 |
+| slice cells | about 24,000 (ceiling 48,000) | 37,390 synthesized; 42,946 placed with ties, hold and ECO cells (1,054 ECO delay cells, 150 ECO buffers) | runs/17, runs/18 |
+| top cells, own logic | about 15,000 (ceiling 30,000 synthesized) | 24,781 synthesized; 43,607 placed after the hold stage (6,246 hold buffers), 1,016 ECO delay cells and 186 ECO buffers | runs/18 |
+| slice outline | 2.5 : 1 at 54%, at most 17,300 um2 | 82.944 x 205.2 um (17,020 um2), 54.5%, aspect 2.47 | runs/18, `make check-utilization` |
+| SLVT share | at most 25% | slice 7.4%, top 6.3% | `make check-slvt`, runs/18 |
+| scan chains | every chain shifts | slice 4 chains, 7,850 flops; top 40 chains, 73,179 flops | `make check-scan-LEVEL`, runs/18 |
+| control outputs after reset | never unknown | both levels pass | `make check-reset-LEVEL`, runs/18 |
 | power virus toggle rate | | slice 0.140, top 0.147 per bit and cycle (RTL) | `make LEVEL-virus`, doc/testplan.rst |
 
 ## Release

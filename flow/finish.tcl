@@ -32,6 +32,10 @@ foreach inst [$block getInsts] {
 }
 puts "nets renamed that shared an instance's name: $renamed"
 
+# Cell counts before the fill cells, which the report would count as logic
+# (runs/18: 275,686 'other logic' cells on the slice)
+report_cells $report_dir/final_cells.rpt
+
 # Fillers of each flavour, since the rows hold cells of all three
 set fillers {}
 foreach vt {L R SL} {
@@ -62,4 +66,3 @@ tee -append -file $report_dir/final_slack.rpt {report_tns -digits 1}
 tee -file $report_dir/final_timing.rpt {report_checks -path_delay min_max -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 -group_path_count 3}
 tee -file $report_dir/final_skew.rpt {report_clock_skew -digits 1}
-report_cells $report_dir/final_cells.rpt

@@ -63,8 +63,15 @@ so far. Open items stand in signoff/pending, each with its figure.
   reset, channels, SLVT, clock slew and IR feed points pass at both levels.
 - RTL: frozen at da9e75a, changed since only by the slice's reset pipeline
   (62f6b4b), which signoff's timing report asked for.
-- CI (`.ci/run`, which calls `make ci`) passed at cb559cf in 13 min 45 s,
-  in a fresh checkout with an empty HOME, beside the top's signoff run.
+- CI (`.ci/run`, which calls `make ci`) passed at 32a21f3 in 14 min 11 s,
+  in a fresh checkout with an empty HOME, beside the top's signoff run and
+  a slice build (and at cb559cf in 13 min 45 s).
+- Flow changes after the recorded layouts, not yet routed or judged:
+  346a115 (the four fixes above), c378022 (the finishing stage's cell
+  count without fill cells) and 5d53122 (the top's tree holds the groups
+  with port registers within 20 ps of those registers' mean offset, for
+  the port-register skew). `make` from this commit builds layouts that
+  differ from those of runs/18.
 
 Figures and the runs that made them (slice: the recorded signoff run of
 runs/18 on the layout of ff14143; top: the recorded signoff run of runs/18
@@ -103,8 +110,14 @@ Release 1.0 is not complete: the slice is released, the top is not.
   signoff/osi_slice.toml --release` gives **SIGNOFF PASS** (29 checks
   passed; not applicable: frozen, antenna, rebuilt, levels, faults), on the
   layout whose recorded run is in runs/18. Its hand-off views build with
-  `make osi_slice-handoff`.
-- `chondrite_osi`: no release run yet (see Status).
+  `make osi_slice-handoff` from that commit. Its layout carries the M4.W.3
+  markers at the macro grids' vias that signoff's sampled DRC did not draw
+  (Status); the fix changes the slice's power grid.
+- `chondrite_osi`, commit cb559cf: the recorded run gives SIGNOFF FAIL
+  (drc, slack, clocks, electrical), so no release run was made. Its
+  hand-off views, reports (runs/reports/chondrite_osi.txt) and IR maps
+  were built from that layout with `make chondrite_osi-handoff` and
+  `make chondrite_osi-reports`.
 
 ## Tools
 

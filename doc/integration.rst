@@ -422,14 +422,16 @@ Open items
   FF on 513 input paths, 48.9 ps of port-register skew against 47.05 ps,
   and 22 pins over the slew limit. The flow of 346a115 carries the fixes
   for all but the skew (2 um M9 fingers, odd-width via landings, the SDC
-  read after the parasitics, ECO buffers halfway along long wires); it has
-  not yet been routed. Port budgets, IR and power above are those of the
+  read after the parasitics, ECO buffers halfway along long wires); the
+  slice rebuilt with them passes signoff again, and the top has not yet
+  been routed with them. Port budgets, IR and power above are those of the
   runs/18 layouts; the M9 fingers change the bump pads' landing and must be
   judged for IR again.
-- The slice's recorded and release runs pass, but its layout carries the
-  M4.W.3 markers above (a probe of its own GDS finds 310 in one
+- The slice's recorded and release runs of ff14143 pass, but that layout
+  carries the M4.W.3 markers above (a probe of its own GDS finds 310 in one
   register-file window); signoff's DRC of the slice samples a fifth of its
-  windows and did not draw them.
+  windows and did not draw them. The slice of c378022 has the fix and
+  passes its recorded run; its release run has not been made.
 - Flat timing fails at SS on one endpoint, -69.5 ps into slice 1's
   ``cfg_addr[4]`` (runs/18).
 - The chip's bump array: the top's drop differs by about 0.3% between

@@ -212,5 +212,48 @@ Fixes in the flow (346a115), built only through the power grid
   are cut to 0.072 um, three minimum widths (on the power-grid stage 1,250
   vias, both supplies in one piece).
 
-None of these has been routed or judged by signoff yet; the slice's
-rebuild with them had reached its hold stage when this record was written.
+Slice rebuilt with the fixes, recorded
+--------------------------------------
+
+The slice rebuilt from its power grid with the fixes (flow of c378022, the
+slice's stages unchanged since): hold stage, global route +29.8 ps,
+detailed route 937 s to 0 violations, ECO (1,071 delay cells, 150 slew
+buffers) +21.6 ps before and +18.7 ps after, 945 s; finishing stage setup
++18.7, +183.9 and +273.5 ps and hold +33.9, +18.1 and +8.6 ps at SS, TT
+and FF; 42,963 standard cells (the report now counted before the fill).
+``signoff run signoff/osi_slice.toml --record``:
+
+::
+
+  SIGNOFF PASS osi_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... cell_area_um2=6478.7 wire_length_um=3.8395e+05 power_mw=50.647
+           setup_slack_ns=0.018694 hold_slack_ns=0.007949
+
+Slack, electrical (worst slew 290.6 ps), clocks (port-register skew
+14.8 ps, clock-pin slew 46.5 ps), IR (0.467% and 0.415%) and the rest
+pass. The same deck on three windows of the new GDS, over a 128x64 and a
+64x64 register file and the template (13 x 15, 38 x 35 and 12 x 50 um),
+finds no M4.W.3 marker; the old GDS gave 310 in the first of them. Its
+other markers there lie in rules that signoff does not judge (they stand
+in the top's run of stock-broken rules) or on the windows' cut edges.
+
+Top rebuilt with the fixes, stopped at global route
+---------------------------------------------------
+
+The top rebuilt on those slice views with the fixes and a further rule in
+its tree stage (5d53122): each group of port registers held within 20 ps
+of those registers' mean offset, against the port-register skew (17
+groups, at 142.1 ps, held to 154.4 ps). Its grid stage (2 um M9 fingers)
+took 244 s; placement, tree and hold stages as before (5,132 hold
+buffers). Global route read setup **-57.7 ps** (TNS -203.7 ps), against
++41.4 ps in the run above, on three paths:
+
+- ``cfg_rdata[53]`` to ``u_bridge.result[21]``: the read-back registers
+  in the west column clocked at 495 ps through a seven-buffer delay line;
+- ``cfg_wdata[9]`` to ``g_slice[7].cfg_wdata_s[9]``;
+- ``g_slice[1].slice_rst_n`` to the gate of slice 1's egress clock.
+
+The run was stopped there. Both the new slice views and the new tree rule
+changed the clocks that these paths see, and this run does not tell them
+apart, so the tree rule was taken back out (not a fix until it is judged
+on its own), and the top was started again without it.

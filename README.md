@@ -21,23 +21,27 @@ buffered spine up every channel to the slice pins and the north band.
 
 The design is **not signed off**. The slice passes signoff and its release
 run; the top, built and routed on the final slice's views, fails signoff on
-DRC, hold at its input ports, port-register skew and slew (runs/18). Each
-cause is found and a fix is in the flow, built only through the power grid
-so far. Open items stand in signoff/pending, each with its figure.
+DRC, hold at its input ports, port-register skew and slew (runs/18). The
+causes are found; the fixes for all but the skew are in the flow, routed
+and recorded on the slice, and not yet on the top. Open items stand in
+signoff/pending, each with its figure.
 
-- Slice (`osi_slice`), RTL of 62f6b4b, flow of ff14143: `signoff run
-  --record` gives **SIGNOFF PASS** (28 checks passed, 6 not applicable),
-  and `--release` too (29 passed; runs/18). Setup +21.0 ps and hold
-  +6.5 ps, worst slew 299.3 ps against 320 ps, clock-pin slew 48.0 ps at
-  TT, IR 0.467% VDD and 0.416% VSS against 0.7%, power 50.6 mW at the
+- Slice (`osi_slice`), RTL of 62f6b4b: on the layout of ff14143 `signoff
+  run --record` gives **SIGNOFF PASS** (28 checks passed, 6 not
+  applicable), and `--release` too (29 passed; runs/18). Setup +21.0 ps and
+  hold +6.5 ps, worst slew 299.3 ps against 320 ps, clock-pin slew 48.0 ps
+  at TT, IR 0.467% VDD and 0.416% VSS against 0.7%, power 50.6 mW at the
   virus workload; routing, DRC, LVS, bench, gate-level runs, mutants and
   coverage pass. **Weakness found after the pass**: the top's DRC, and a
-  probe of one register-file window of the slice's own GDS, find M4.W.3
-  markers (an M4 width of an even number of minimum widths) on the V4
-  vias of the slice's macro grids, where pdngen lands them on the SRAMs'
+  probe of one register-file window of that slice's own GDS, find M4.W.3
+  markers (an M4 width of an even number of minimum widths) on the V4 vias
+  of the slice's macro grids, where pdngen lands them on the SRAMs'
   0.096 um power pins. Signoff's DRC of the slice samples 38 of its 189
-  windows and passed on two draws. The fix (one cut row and an M4 landing
-  of 0.072 um) is in the flow of 346a115, not yet routed.
+  windows and passed on two draws. The slice rebuilt with the fix (one cut
+  row and an M4 landing of 0.072 um, flow of c378022) gives **SIGNOFF
+  PASS** with `--record` again (setup +18.7 ps, hold +7.9 ps, power
+  50.6 mW), and the same deck on three macro windows of its GDS finds no
+  M4.W.3 marker (runs/18). Its release run has not been made.
 - Top (`chondrite_osi`), flow of cb559cf on the slice of ff14143: routed
   to 0 violations, ECO on kept guides, setup +24.5 ps and hold +4.4 ps at
   FF in its finishing stage. `signoff run --record` gives **SIGNOFF FAIL**
@@ -54,8 +58,9 @@ so far. Open items stand in signoff/pending, each with its figure.
     slew buffers placed beside the drivers of long wires; the buffer now
     stands halfway along the wire (346a115).
   - clocks: port-register skew 48.9 ps against 47.05 ps at SS (136 of
-    7,384 port registers, the band flops of slice 7 balanced to its
-    ingress registers 49 ps before the mean).
+    7,384 port registers, slice 7's ingress registers in the top balanced
+    to the slice registers they feed, 49 ps before the mean). No fix yet:
+    a tree rule tried for it was taken back out (runs/18).
 - Own checks on the final layouts (runs/18): flat timing fails at SS on
   one endpoint (setup -69.5 ps into slice 1's `cfg_addr[4]`, the same
   ECO buffer cause) and passes at TT and FF, with core_clk insertion
@@ -66,12 +71,12 @@ so far. Open items stand in signoff/pending, each with its figure.
 - CI (`.ci/run`, which calls `make ci`) passed at 32a21f3 in 14 min 11 s,
   in a fresh checkout with an empty HOME, beside the top's signoff run and
   a slice build (and at cb559cf in 13 min 45 s).
-- Flow changes after the recorded layouts, not yet routed or judged:
-  346a115 (the four fixes above), c378022 (the finishing stage's cell
-  count without fill cells) and 5d53122 (the top's tree holds the groups
-  with port registers within 20 ps of those registers' mean offset, for
-  the port-register skew). `make` from this commit builds layouts that
-  differ from those of runs/18.
+- Flow changes after the recorded top layout: 346a115 (the four fixes
+  above) and c378022 (the finishing stage's cell count without fill
+  cells), routed and recorded on the slice, not yet on the top. A tree
+  rule for the port-register skew (5d53122) was taken back out after the
+  top's rebuild read -57.7 ps at global route with it (runs/18). `make`
+  from this commit builds a top that differs from that of runs/18.
 
 Figures and the runs that made them (slice: the recorded signoff run of
 runs/18 on the layout of ff14143; top: the recorded signoff run of runs/18

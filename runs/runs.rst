@@ -373,3 +373,25 @@ the numbered files in this folder.
      - 2,803 M4.W.3 (in the slices), 31 M9.W.5
      - 43,607 after the hold stage, 1,016 ECO delay cells, 186 ECO buffers
      - 787.968 x 285.12 die
+   * - slice with the DRC and read-order fixes, recorded (18)
+     - osi_slice
+     - RTL of 62f6b4b, flow of c378022
+     - signoff, SIGNOFF PASS
+     - +18.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 42,963 with 1,071 ECO delay cells, 150 ECO buffers
+     - 17,020 die
+   * - top with the fixes and the port-window tree rule (18)
+     - chondrite_osi
+     - RTL of 62f6b4b, flow of 5d53122
+     - global route, stopped
+     - -57.7
+     - -203.7
+     - 
+     - 0
+     - 
+     - 5,132 hold buffers
+     - 787.968 x 285.12 die

@@ -22,8 +22,9 @@ buffered spine up every channel to the slice pins and the north band.
 The design is **not signed off**. The slice passes signoff and its release
 run; the top, built and routed on the final slice's views, fails signoff on
 DRC, hold at its input ports, port-register skew and slew (runs/18). The
-causes are found; the fixes for all but the skew are in the flow, routed
-and recorded on the slice, and not yet on the top. Open items stand in
+causes are found and the fixes for all but the skew are in the flow; the
+slice rebuilt with them passes signoff again, and the top has not yet been
+routed with them. Open items stand in
 signoff/pending, each with its figure.
 
 - Slice (`osi_slice`), RTL of 62f6b4b: on the layout of ff14143 `signoff

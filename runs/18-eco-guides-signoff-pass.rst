@@ -257,3 +257,18 @@ The run was stopped there. Both the new slice views and the new tree rule
 changed the clocks that these paths see, and this run does not tell them
 apart, so the tree rule was taken back out (not a fix until it is judged
 on its own), and the top was started again without it.
+
+Without the rule (flow of 9452186, same placement), the tree and hold
+stages ran as before (5,108 hold buffers) and global route read
+**-153.6 ps** (TNS -574.2 ps), with no overflow and 872,445 um of wire: the
+reset register of slice 1's spine (``g_slice[1].slice_rst_n``) into the
+gate of its egress clock, out_valid and tag_ready, through a chain of
+wire buffers in which one 56 fF segment (``wire19367`` to ``wire13379``)
+takes 180 ps at 542 ps of slew. That run was stopped too.
+
+So the top's slack on its long control nets (slice resets, configuration
+writes and read-back) moves by 100 to 200 ps between placements that
+differ only in the power grid's top layers: the recorded top's +41.4 ps
+at global route was not a margin. These nets need re-registering in the
+channels or a placement that keeps their repeater chains short before the
+top is routed again.

@@ -395,3 +395,14 @@ the numbered files in this folder.
      - 
      - 5,132 hold buffers
      - 787.968 x 285.12 die
+   * - top with the fixes, without the tree rule (18)
+     - chondrite_osi
+     - RTL of 62f6b4b, flow of 9452186
+     - global route, stopped
+     - -153.6
+     - -574.2
+     - 
+     - 0
+     - 
+     - 5,108 hold buffers
+     - 787.968 x 285.12 die

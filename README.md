@@ -74,10 +74,14 @@ signoff/pending, each with its figure.
   a slice build (and at cb559cf in 13 min 45 s).
 - Flow changes after the recorded top layout: 346a115 (the four fixes
   above) and c378022 (the finishing stage's cell count without fill
-  cells), routed and recorded on the slice, not yet on the top. A tree
-  rule for the port-register skew (5d53122) was taken back out after the
-  top's rebuild read -57.7 ps at global route with it (runs/18). `make`
-  from this commit builds a top that differs from that of runs/18.
+  cells), routed and recorded on the slice, not yet on the top. Two
+  rebuilds of the top with them were stopped at global route, at -57.7 ps
+  with a tree rule for the port-register skew (5d53122, taken back out)
+  and at -153.6 ps without it: the slice resets and configuration nets
+  run through long repeater chains whose delay moves by 100 to 200 ps
+  between placements (runs/18). They need re-registering in the channels
+  before the top is routed again. `make` from this commit builds a top
+  that differs from that of runs/18.
 
 Figures and the runs that made them (slice: the recorded signoff run of
 runs/18 on the layout of ff14143; top: the recorded signoff run of runs/18

@@ -108,20 +108,34 @@ set_output_delay {*}$reg_outside -min 0 $register_outputs
 # scan chains
 # Which of the top's chains runs on reg_clk is fixed only when they are
 # stitched, so every scan port takes a delay on both clocks.
+# In func the chains carry no data: the scan inputs are held low and the
+# scan outputs are not sampled. The flow's repair sessions run in func with
+# scan_en free, so that hold is repaired on the scan hops; held low there as
+# well, the scan inputs had no path in the flow, and signoff's one shift
+# hold miss came from scan_in[35] (runs/19). So in those sessions the scan
+# ports are timed with 20 ps of hold margin, since signoff counts their
+# budgets from the register at the mean arrival of a session with one
+# corner, which a flow session with two corners placed 18.6 ps away at FF
+# (runs/19); their setup is left to shift's period, as the ports' 4 ns
+# would not fit func's: those sessions give the ports minimum delays only.
 set scan_inputs [get_ports scan_in]
 set scan_outputs [get_ports scan_out]
-set_input_delay {*}$core_outside -max 4000 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_input_delay {*}$reg_outside -max 4000 -add_delay $scan_inputs
-set_input_delay {*}$reg_outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$core_outside -max 4000 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
-set_output_delay {*}$reg_outside -max 4000 -add_delay $scan_outputs
-set_output_delay {*}$reg_outside -min 0 -add_delay $scan_outputs
-
-if {$osi_mode eq "func"} {
-    # The chains carry data only while scan_en is high. In func the scan
-    # inputs are held low and the scan outputs are not sampled.
+if {$osi_mode eq "func" && $flow_repair} {
+    foreach outside [list $core_outside $reg_outside] add {{} -add_delay} {
+        set_input_delay {*}$outside -min -20 {*}$add $scan_inputs
+        set_output_delay {*}$outside -min -20 {*}$add $scan_outputs
+    }
+} else {
+    set_input_delay {*}$core_outside -max 4000 $scan_inputs
+    set_input_delay {*}$core_outside -min 0 $scan_inputs
+    set_input_delay {*}$reg_outside -max 4000 -add_delay $scan_inputs
+    set_input_delay {*}$reg_outside -min 0 -add_delay $scan_inputs
+    set_output_delay {*}$core_outside -max 4000 $scan_outputs
+    set_output_delay {*}$core_outside -min 0 $scan_outputs
+    set_output_delay {*}$reg_outside -max 4000 -add_delay $scan_outputs
+    set_output_delay {*}$reg_outside -min 0 -add_delay $scan_outputs
+}
+if {$osi_mode eq "func" && !$flow_repair} {
     set_case_analysis 0 $scan_inputs
     set_false_path -to $scan_outputs
 }

@@ -68,6 +68,11 @@ set clock_early_tolerance 25.0
 set clock_early_reach 150.0
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set other_clock_pins {reg_clk}
+# Leaves below the taps reach at most this far from their buffer (a wider
+# one is split by location), and no group is clocked earlier after its
+# slice pin than the floor, for the skew across the hierarchy (clock_trunk.tcl)
+set clock_leaf_reach 45.0
+set clock_offset_floor 152.0
 set clock_gate_move 40.0
 
 # The register bridge's copy and collect registers stand in the channels

@@ -392,6 +392,144 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter
 elapsed "local clock trees"
 
+# Leaves held to a reach. The builder's tree below a tap can put every leaf
+# buffer at the tap's centre when the tap's registers stand in two clumps:
+# below slice 2's register tap a BUFx12 at x 290.7 um drove 12 registers
+# from x 227.0 to 319.0 um, and the three furthest, 60 um off, saw 61.9 to
+# 63.1 ps of clock slew at TT against 60 ps (runs/19). A leaf whose
+# registers reach further than clock_leaf_reach from its buffer is split in
+# two by location: the clump further from the buffer gets a buffer of the
+# same kind of its own at its centre, fed from the same net, so that every
+# register keeps the same number of stages.
+proc leaf_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+proc centre_of {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+proc reach_of {x y points} {
+  set far 0.0
+  foreach point $points {
+    lassign $point px py
+    set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
+  }
+  return $far
+}
+set leaf_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clk_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set registers [leaf_registers $net]
+  if {[llength $registers] < 2} {
+    continue
+  }
+  set points [lmap iterm $registers {iterm_xy $iterm}]
+  lassign [iterm_xy [$driver findITerm Y]] dx dy
+  set reach [reach_of $dx $dy $points]
+  if {$reach <= $clock_leaf_reach} {
+    continue
+  }
+  # Two clumps: seeded by the register furthest from the buffer and the one
+  # furthest from that, then assigned to the nearer centre a few times
+  set far_index 0
+  set far 0.0
+  foreach point $points k [lsearch -all $points *] {
+    lassign $point px py
+    if {abs($px - $dx) + abs($py - $dy) > $far} {
+      set far [expr {abs($px - $dx) + abs($py - $dy)}]
+      set far_index $k
+    }
+  }
+  set centre_a [lindex $points $far_index]
+  set centre_b $centre_a
+  set far 0.0
+  foreach point $points {
+    lassign $point px py
+    lassign $centre_a ax ay
+    if {abs($px - $ax) + abs($py - $ay) > $far} {
+      set far [expr {abs($px - $ax) + abs($py - $ay)}]
+      set centre_b $point
+    }
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set clump_a {}
+    set clump_b {}
+    foreach point $points iterm $registers {
+      lassign $point px py
+      lassign $centre_a ax ay
+      lassign $centre_b bx by
+      if {abs($px - $ax) + abs($py - $ay) <= abs($px - $bx) + abs($py - $by)} {
+        lappend clump_a $iterm $point
+      } else {
+        lappend clump_b $iterm $point
+      }
+    }
+    if {[llength $clump_a] == 0 || [llength $clump_b] == 0} {
+      break
+    }
+    set centre_a [centre_of [dict values $clump_a]]
+    set centre_b [centre_of [dict values $clump_b]]
+  }
+  if {[llength $clump_a] == 0 || [llength $clump_b] == 0} {
+    continue
+  }
+  # The clump further from the buffer moves to a buffer of its own
+  lassign $centre_a ax ay
+  lassign $centre_b bx by
+  if {abs($ax - $dx) + abs($ay - $dy) > abs($bx - $dx) + abs($by - $dy)} {
+    lassign [list $clump_b $clump_a $centre_b $centre_a] clump_a clump_b centre_a centre_b
+  }
+  set name clk_leaf_split_[incr leaf_splits]
+  set in_net [[$driver findITerm A] getNet]
+  set out_net [clock_cell $name [$driver getMaster] {*}$centre_b $in_net]
+  foreach iterm [dict keys $clump_b] {
+    $iterm connect $out_net
+  }
+  lassign $centre_a ax ay
+  set near_reach [reach_of $dx $dy [dict values $clump_a]]
+  # A buffer left beyond reach of its own clump goes to the clump's centre
+  if {$near_reach > $clock_leaf_reach} {
+    $driver setLocation [dbu_of $ax] [dbu_of $ay]
+    set near_reach [reach_of $ax $ay [dict values $clump_a]]
+  }
+  puts [format "Clock leaf %s: %d registers within %.1f um of %s, split off %d within %.1f um of %s" \
+    [$net getName] [dict size $clump_a] $near_reach [$driver getName] [dict size $clump_b] \
+    [reach_of {*}$centre_b [dict values $clump_b]] $name]
+}
+puts "Clock leaves split: $leaf_splits"
+global_connect
+detailed_placement
+
 # Targets: each band's registers are balanced to the slice registers that
 # they exchange data with. From the slice's view, the registers behind an
 # input pin come at its hold arc after the slice pin, and those behind an
@@ -643,6 +781,20 @@ if {$counted > 0} {
       puts [format "Clock group %-6s offset %6.1f ps held to %6.1f ps (%d port registers)" \
         $key $offset $held [dict get $port_counts $key]]
       dict set group_offset $key $held
+    }
+  }
+}
+
+# A floor under the offsets, for the skew across the hierarchy: with the
+# slices' ingress registers in the top held at 144.4 ps after their slice
+# pin, the earliest of them came 101.7 ps ahead of the latest flop inside a
+# slice at SS on the routed layout, against 100 ps (runs/19). No group is
+# clocked earlier after its slice pin than clock_offset_floor.
+if {[info exists clock_offset_floor]} {
+  dict for {key offset} $group_offset {
+    if {$offset < $clock_offset_floor} {
+      puts [format "Clock group %-6s offset %6.1f ps raised to the floor %6.1f ps" $key $offset $clock_offset_floor]
+      dict set group_offset $key $clock_offset_floor
     }
   }
 }

@@ -222,7 +222,161 @@ proc eco_pin_xy {pin} {
   }
   return [list $x $y]
 }
+# A net's route as a path of points in um: the global router's guides that
+# it was routed on, joined where two touch on one layer or on adjacent ones,
+# searched by centre distance from the guide nearest the driver to the one
+# nearest the load, through the middle of each overlap between guides
+proc box_distance {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+}
+proc guide_path {net from to} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getRoutingLevel]]
+  }
+  set count [llength $boxes]
+  if {$count == 0} {
+    return {}
+  }
+  lassign $from fx fy
+  lassign $to tx ty
+  set first 0
+  set last 0
+  for {set k 0} {$k < $count} {incr k} {
+    if {[box_distance [lindex $boxes $k] $fx $fy] < [box_distance [lindex $boxes $first] $fx $fy]} {
+      set first $k
+    }
+    if {[box_distance [lindex $boxes $k] $tx $ty] < [box_distance [lindex $boxes $last] $tx $ty]} {
+      set last $k
+    }
+  }
+  set centres {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  set distance [lrepeat $count 1e18]
+  set previous [lrepeat $count -1]
+  set done [lrepeat $count 0]
+  lset distance $first 0.0
+  for {set round 0} {$round < $count} {incr round} {
+    set best -1
+    for {set k 0} {$k < $count} {incr k} {
+      if {![lindex $done $k] && ($best < 0 || [lindex $distance $k] < [lindex $distance $best])} {
+        set best $k
+      }
+    }
+    if {$best < 0 || [lindex $distance $best] >= 1e18 || $best == $last} {
+      break
+    }
+    lset done $best 1
+    lassign [lindex $boxes $best] ax0 ay0 ax1 ay1 alevel
+    lassign [lindex $centres $best] acx acy
+    for {set k 0} {$k < $count} {incr k} {
+      if {[lindex $done $k]} {
+        continue
+      }
+      lassign [lindex $boxes $k] bx0 by0 bx1 by1 blevel
+      if {$ax0 > $bx1 || $bx0 > $ax1 || $ay0 > $by1 || $by0 > $ay1 || abs($alevel - $blevel) > 1} {
+        continue
+      }
+      lassign [lindex $centres $k] bcx bcy
+      set through [expr {[lindex $distance $best] + abs($acx - $bcx) + abs($acy - $bcy)}]
+      if {$through < [lindex $distance $k]} {
+        lset distance $k $through
+        lset previous $k $best
+      }
+    }
+  }
+  if {[lindex $distance $last] >= 1e18} {
+    return {}
+  }
+  set chain [list $last]
+  while {[lindex $chain 0] != $first} {
+    set chain [linsert $chain 0 [lindex $previous [lindex $chain 0]]]
+  }
+  set dbu $::dbu
+  set points [list [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]]
+  foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
+    lassign [lindex $boxes $a] ax0 ay0 ax1 ay1
+    lassign [lindex $boxes $b] bx0 by0 bx1 by1
+    lappend points [list [expr {(max($ax0, $bx0) + min($ax1, $bx1)) / 2.0 / $dbu}] \
+      [expr {(max($ay0, $by0) + min($ay1, $by1)) / 2.0 / $dbu}]]
+  }
+  lappend points [list [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]]
+  return $points
+}
+proc path_length {points} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {$length + hypot($bx - $ax, $by - $ay)}]
+  }
+  return $length
+}
+proc point_on_path {points at} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set step [expr {hypot($bx - $ax, $by - $ay)}]
+    if {$at <= $step && $step > 0} {
+      return [list [expr {$ax + ($bx - $ax) * $at / $step}] [expr {$ay + ($by - $ay) * $at / $step}]]
+    }
+    set at [expr {$at - $step}]
+  }
+  return [lindex $points end]
+}
+# Macro outlines, with the slices' halo, in um: no cell stands there
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+proc in_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 1.0 && $x < $x1 + 1.0 && $y > $y0 - 1.0 && $y < $y1 + 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+# The place nearest a point along the path where a cell can stand
+proc placeable_on_path {points at} {
+  set length [path_length $points]
+  for {set step 0.0} {$step <= $length} {set step [expr {$step + 1.0}]} {
+    foreach along [list [expr {$at - $step}] [expr {$at + $step}]] {
+      if {$along >= 0 && $along <= $length} {
+        set point [point_on_path $points $along]
+        if {![in_macro {*}$point]} {
+          return $point
+        }
+      }
+    }
+  }
+  return [point_on_path $points $at]
+}
+
+# Buffers along each net's route. The ECO of runs/19 put one buffer at each
+# net's straight-line middle; on slice 1's configuration nets, which run
+# from the west column round slice 0 through the south band (about 280 um),
+# that middle lay over slice 0, and legalization put the buffer in slice
+# 1's channel at the wire's far end, which left 990.6 ps of slew at SS in
+# signoff. A net with one load now gets a buffer every eco_slew_span of its
+# route, at least one, each at the nearest place along the route where a
+# cell can stand, and so does each load of a net with several that lies
+# further than eco_slew_span along the route from the driver. A net with
+# several loads, none of them that far, gets one buffer, halfway from its
+# driver to its loads' centre, as before.
+set eco_slew_span 110.0
 set slew_buffers 0
+set slew_nets_buffered 0
 foreach net_name $slew_nets {
   set net [get_nets $net_name]
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -237,12 +391,47 @@ foreach net_name $slew_nets {
     puts "ECO: net $net_name has [llength $loads] loads, left to its driver"
     continue
   }
+  incr slew_nets_buffered
+  lassign [eco_pin_xy $driver] x y
+  # Each load's route from the driver, read before any buffer goes in
+  set routes {}
+  set db_net [sta::sta_to_db_net $net]
+  foreach load $loads {
+    set path [guide_path $db_net [list $x $y] [eco_pin_xy $load]]
+    if {[llength $path] > 0 && ([llength $loads] == 1 || [path_length $path] > $eco_slew_span)} {
+      lappend routes $load $path
+    }
+  }
+  if {[llength $routes] > 0} {
+    # A chain of buffers for each load that lies further along the route
+    # than eco_slew_span (or for the one load), the others left on the driver
+    foreach {load path} $routes {
+      set length [path_length $path]
+      set count [expr {max(1, int(ceil($length / $eco_slew_span - 1e-9)) - 1)}]
+      set places {}
+      for {set k 1} {$k <= $count} {incr k} {
+        lappend places [placeable_on_path $path [expr {$length * $k / ($count + 1)}]]
+      }
+      # from the load back to the driver, each buffer driving the next
+      set targets [list $load]
+      foreach place [lreverse $places] {
+        set name eco_slew_[incr slew_buffers]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $targets -location $place \
+          -buffer_name $name -net_name ${name}_net
+        # the buffer's name takes a number on, so it is found by its load
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] -filter "direction==output"]]
+        set targets [get_pins [get_full_name $buffer]/A]
+      }
+      puts [format "ECO: net %s to %s, %.1f um along its route, %d buffers" $net_name \
+        [get_full_name $load] $length $count]
+    }
+    continue
+  }
   # The buffer stands halfway from the driver to its loads' centre, so that
   # each half of a long wire carries a quarter of its RC. Beside the driver
   # it left the whole wire behind it: on the top a BUFx4 there drove 45 fF
   # and 7.3 kOhm to one load at 685 ps of slew, and another made a 51 fF net
   # into slice 1 that flat timing failed by 69.5 ps (runs/18).
-  lassign [eco_pin_xy $driver] x y
   set load_x 0.0
   set load_y 0.0
   foreach load $loads {
@@ -257,7 +446,8 @@ foreach net_name $slew_nets {
     -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
 }
-puts "ECO: $slew_buffers buffers for slew"
+puts "ECO: $slew_buffers buffers for slew on $slew_nets_buffered nets"
+
 
 # Cells that repair left alone stay where they are, so that only new and
 # resized cells move in legalizing

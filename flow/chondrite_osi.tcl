@@ -113,3 +113,8 @@ set cell_ceiling 30000
 # enables, +28.5 ps after hold repair and -76.9 ps on the global route of
 # runs/17), and the ECO cannot repair setup on the routed database.
 set setup_margin_ps 100
+# and global route repairs setup once more, on its own parasitics, with
+# the margin that detailed routing and the ECO took from it (11.4 ps,
+# runs/19) and more (groute.tcl)
+set groute_setup_repair 1
+set groute_setup_margin_ps 25

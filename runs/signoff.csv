@@ -28,10 +28,10 @@ osi_slice,core_area_um2,16754.2
 osi_slice,die_area_um2,17020.1
 osi_slice,excepted_endpoints,0
 osi_slice,exceptions,3
-osi_slice,hold_slack_ns,0.007949
+osi_slice,hold_slack_ns,0.007446
 osi_slice,period_ns,0.941
-osi_slice,power_mw,50.6472
-osi_slice,setup_slack_ns,0.018694
+osi_slice,power_mw,50.6497
+osi_slice,setup_slack_ns,0.024198
 osi_slice,synth_cells,37390
 osi_slice,timed_endpoints,27054
-osi_slice,wire_length_um,383954
+osi_slice,wire_length_um,384565

@@ -221,7 +221,11 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        58.0 ps; ``make check-flat`` skew on both final layouts 93.5, 87.3
        and 85.7 ps at SS, TT and FF (runs/18); on the top of runs/19
        101.7, 96.1 and 94.7 ps, the earliest sinks slice 7's ingress
-       registers in the top: open at SS
+       registers in the top; on the top of runs/20, with no group clocked
+       earlier than 152 ps after its slice pin, 102.5, 93.0 and 91.1 ps,
+       the earliest slice 7's ingress registers at 372.4 ps and the latest
+       the top's read-back register ``cfg_rdata[111]`` at 474.9 ps at SS:
+       open at SS
    * - C3
      - A south-band flop early in the slice's window launching into an
        ingress register late in it fails hold at FF over 3,200 exposed bits.
@@ -239,8 +243,11 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        registers' mean at SS against signoff's 47.05 ps. Top of runs/19:
        7,999 hold buffers and 677 ECO delay cells, flat hold +9.0 ps at
        SS, signoff's func hold and port-register skew pass at every
-       corner; shift hold misses on one scan input path (-6.6 ps at FF):
-       open
+       corner; shift hold misses on one scan input path (-6.6 ps at FF).
+       Top of runs/20: the flow's repair sessions now time the scan ports
+       for hold; 902 ECO delay cells, flat hold +25.1 ps at SS and +7.8 ps
+       at FF, and signoff's slack check passes every corner and mode:
+       met
    * - C4
      - With the SRAMs counted once the first pass's top grid reads about
        1.70% against a 1.7% share, before channel rows and hold buffers add
@@ -263,7 +270,10 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
      - ``make check-clock-slew`` on both final layouts: register clock
        pins at TT slice 48.0 ps, top 37.5 ps, every tree pin within its SS
        figure (runs/18); the top of runs/19 has 3 register clock pins at
-       63.1 ps at TT (signoff's clocks check): open
+       63.1 ps at TT (signoff's clocks check), on one leaf that reached
+       76.8 um; with leaves split at 45 um, the top of runs/20 reads
+       51.6 ps at TT and signoff's clocks check passes at every corner and
+       mode (runs/20): met
    * - C6
      - The leaves balance at x = 373.2 um, and a port in the channel at
        x = 419.9 um adds 46.7 um, 20 to 26 ps, to every path.

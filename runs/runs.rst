@@ -439,3 +439,36 @@ the numbered files in this folder.
      - 
      - 6,525 hold buffers
      - 787.968 x 285.12 die
+   * - slice, ECO again with slew buffers along the route (20)
+     - osi_slice
+     - RTL of 98fd016, flow of 2acf2dd
+     - signoff, SIGNOFF PASS, released
+     - +24.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 42,963 with 1,071 ECO delay cells, 150 ECO buffers
+     - 17,020 die
+   * - top with scan-port hold, split leaves and the offset floor (20)
+     - chondrite_osi
+     - RTL of 98fd016, flow of 2acf2dd
+     - global route, stopped
+     - -81.5
+     - -893.5
+     - 
+     - 0
+     - 
+     - 45,278 after the hold stage
+     - 787.968 x 285.12 die
+   * - same, with setup repair at global route, routed with ECO (20)
+     - chondrite_osi
+     - RTL of 98fd016, flow of 18f6e98
+     - signoff, SIGNOFF FAIL on two stale pending rows, electrical open (1 pin)
+     - +6.0
+     - 0
+     - +7.3 (FF, finishing stage)
+     - 0
+     - 0 markers on 459 windows
+     - 46,417 with 902 ECO delay cells, 237 ECO buffers
+     - 7,697.1 cells

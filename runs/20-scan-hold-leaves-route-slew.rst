@@ -234,3 +234,9 @@ Left open
   arrivals, is the next step.
 - Detailed routing took 27.6 ps from global route's setup; the repair at
   global route keeps 25 ps of margin, and the result is +6.0 ps.
+
+With the rows as they now stand, ``signoff run
+signoff/chondrite_osi.toml --only slack,clocks,electrical`` (own output
+folder) on the same layout gave slack PASS (36 of 36 items) and
+electrical OPEN on its row (the same one pin); its clocks check had not
+ended when this record was written.

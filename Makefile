@@ -148,7 +148,7 @@ build/$(1)/5_route.odb: build/$(1)/keys/droute.key
 	$$(call run,$(1),openroad -no_init -exit flow/droute.tcl,5_route)
 	@test -s $$@
 
-$(call key_rule,$(1),eco,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_FINAL_LIBS) flow/eco.tcl flow/extraction.tcl build/$(1)/5_route.odb)
+$(call key_rule,$(1),eco,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_FINAL_LIBS) flow/eco.tcl flow/extraction.tcl $(if $(filter chondrite_osi,$(1)),flow/eco_chondrite_osi.tcl flow/clock_balance.tcl) build/$(1)/5_route.odb)
 build/$(1)/5_eco.odb: build/$(1)/keys/eco.key
 	$$(call run,$(1),openroad -no_init -exit flow/eco.tcl,5_eco,$(SLICE_VIEWS))
 	@test -s $$@

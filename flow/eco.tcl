@@ -3,6 +3,12 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/extraction.tcl
+# Settings of a level's ECO alone, where the level has them (the top's
+# clock balance and slew buffer places), so that they key the ECO stage
+# and no stage before it
+if {[file exists $flow_dir/eco_$level.tcl]} {
+  source $flow_dir/eco_$level.tcl
+}
 
 # A layout that keeps its router violations (DROUTE_END_ITER below 64) gets
 # no ECO, because the ECO's detailed routing would take up all of them again
@@ -103,7 +109,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: [llength $slew_nets] nets over their slew limit"
-if {[worst_slack -min] >= $hold_margin && [llength $slew_nets] == 0} {
+if {[worst_slack -min] >= $hold_margin && [llength $slew_nets] == 0 && ![info exists clock_balance_window]} {
   puts "ECO: hold passes with its margin, the routed database passes unchanged"
   write_db $build_dir/5_eco.odb
   exit
@@ -131,6 +137,11 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# The top's register groups balanced on the routed clock (clock_balance.tcl)
+if {[info exists clock_balance_window]} {
+  source $flow_dir/clock_balance.tcl
+}
 
 # Setup is reported, not repaired. On the routed slice every form of
 # repair_timing -setup crashed this build of OpenROAD or stopped: rebuffering
@@ -347,14 +358,70 @@ proc in_macro {x y} {
   }
   return 0
 }
-# The place nearest a point along the path where a cell can stand
+# Rows, for a level that sets eco_slew_row_reach: each row's span in um,
+# indexed by the row's height band. The top's route up slice 0's east
+# channel ran within 1 um of the slice's outline over its whole length, so
+# the outline test pushed the buffer along the route to the channel's end,
+# and the next buffer in the chain drove 183 um (358.9 ps of slew at SS in
+# signoff, runs/20). Such a point now snaps across to the nearest row within
+# eco_slew_row_reach.
+set row_spans {}
+set row_height_dbu [expr {round($row_height * $dbu)}]
+if {[info exists eco_slew_row_reach]} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set key [expr {[$box yMin] / $row_height_dbu}]
+    dict lappend row_spans $key [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+# The nearest point within reach of (x, y) that lies in a row, 1 um inside
+# its ends, or an empty list
+proc row_point_near {x y reach} {
+  set best {}
+  set best_distance 1e18
+  set band_um [expr {$::row_height_dbu / double($::dbu)}]
+  set low [expr {int(floor(($y - $reach) / $band_um))}]
+  set high [expr {int(ceil(($y + $reach) / $band_um))}]
+  for {set key $low} {$key <= $high} {incr key} {
+    if {![dict exists $::row_spans $key]} {
+      continue
+    }
+    foreach span [dict get $::row_spans $key] {
+      lassign $span x0 x1 y0 y1
+      if {$x1 - $x0 < 2.0} {
+        continue
+      }
+      set px [expr {min(max($x, $x0 + 1.0), $x1 - 1.0)}]
+      set py [expr {($y0 + $y1) / 2.0}]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance && ![in_macro $px $py]} {
+        set best [list $px $py]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best_distance > $reach} {
+    return {}
+  }
+  return $best
+}
+# The place nearest a point along the path where a cell can stand: with
+# rows, the nearest row point within reach of the path; else the nearest
+# path point outside the macros' outlines
 proc placeable_on_path {points at} {
   set length [path_length $points]
+  set rows [expr {[dict size $::row_spans] > 0}]
   for {set step 0.0} {$step <= $length} {set step [expr {$step + 1.0}]} {
     foreach along [list [expr {$at - $step}] [expr {$at + $step}]] {
       if {$along >= 0 && $along <= $length} {
         set point [point_on_path $points $along]
-        if {![in_macro {*}$point]} {
+        if {$rows} {
+          set near [row_point_near {*}$point $::eco_slew_row_reach]
+          if {[llength $near] > 0} {
+            return $near
+          }
+        } elseif {![in_macro {*}$point]} {
           return $point
         }
       }

@@ -1,0 +1,23 @@
+# chondrite_osi: settings of the ECO on the routed top (eco.tcl)
+
+# Slew buffers stand at the nearest row point within this reach of their
+# place along the net's route. The outline test that stood before moved the
+# first of two buffers on slice 1's cfg_rdata_s[20] 84 um along its route
+# (the route runs up slice 0's east channel within 1 um of the slice's
+# outline), and the second then drove 183 um: 358.9 ps of slew at SS in
+# signoff (runs/20). On the same route the row test puts them 100 and
+# 200 um along it, each within 2.4 um of its route point (runs/21).
+set eco_slew_row_reach 12.0
+
+# Clock balance of the top's register groups on the routed clock
+# (clock_balance.tcl). The window is in ps after the slice pins' mean
+# arrival at SS. On the layout of runs/20 the slice pins' mean came at
+# 251.8 ps and the slices' own flops at 399.6 to 471.8 ps (flat timing at
+# SS), that is 147.8 to 220.0 ps after it. The window keeps the top's
+# registers within 90 ps below the slices' latest flop and not after it,
+# so that the skew across the hierarchy stays within 90 ps, against the 100 ps
+# limit at SS wherever the groups fit.
+set clock_balance_window {130.0 220.0}
+# Setup slack that a moved group keeps on every path it launches (moved
+# later) or captures (moved earlier), for the ECO's new route
+set clock_balance_guard 10.0

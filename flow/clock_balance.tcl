@@ -9,7 +9,10 @@
 # the slices' own flops (399.6 to 471.8 ps), so that the skew across the
 # hierarchy read 102.5 ps at SS against 100 ps (runs/20).
 #
-# Here every group whose registers arrive outside a window after the slice
+# The columns come first where clock_balance_columns is set (below): the
+# slice pins themselves spread by 30 ps once routed.
+#
+# Then every group whose registers arrive outside a window after the slice
 # pins' mean routed arrival (clock_balance_window, in ps at SS) gets fine
 # delay cells added to its line, or taken from it, as far as setup slack
 # allows: a group moved later needs the moved delay and clock_balance_guard
@@ -18,6 +21,7 @@
 # this by the ECO's delay cells.
 #
 # Level variables: clock_balance_window {low high}, clock_balance_guard,
+# clock_balance_columns,
 # clock_delay_cells and clock_delay_estimates (clock_trunk.tcl), clock_pin.
 
 set balance_fine_cell [lindex $clock_delay_cells 1]
@@ -141,6 +145,128 @@ if {[llength $balance_delays] > 0} {
   set balance_fine_ps $balance_fine_estimate
 }
 
+set balance_added 0
+set balance_removed 0
+set balance_short 0
+
+# Register groups by their feed nets
+set balance_groups {}
+foreach net [$block getNets] {
+  if {[regexp {^clk_feed_(.+)$} [$net getName] -> key]} {
+    set registers [group_registers $net]
+    if {[llength $registers] > 0} {
+      dict set balance_groups $key $registers
+    }
+  }
+}
+
+# Columns. Routed, the slice pins came 237.5 to 267.6 ps at SS (runs/20),
+# where the tree stage read 234.9 to 236.3 ps on placement's parasitics:
+# the H-tree's west half and the climbs up the channels route slower than
+# estimated. With clock_balance_columns set, each column (its slice pin, its
+# band and north spines and every group fed from them) takes fine cells at
+# its foot, ahead of its band buffer and its climb, so that the eight pins
+# span the least that whole cells allow. A column moved later needs the
+# moved delay and clock_balance_guard of setup slack on every path that its
+# registers and its slice launch.
+set column_report {}
+if {[info exists clock_balance_columns] && $clock_balance_columns} {
+  set columns {}
+  for {set k 0} {[$block findInst clk_s${k}_pin] ne "NULL"} {incr k} {
+    set slice ""
+    foreach iterm [[[[$block findInst clk_s${k}_pin] findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set slice [$iterm getInst]
+      }
+    }
+    if {$slice eq ""} {
+      error "clock balance: clk_s${k}_pin drives no slice"
+    }
+    set foot [[[$block findInst clk_s${k}_band] findITerm A] getNet]
+    set climb [[$block findInst clk_s${k}_climb_0] findITerm A]
+    if {[$climb getNet] ne $foot} {
+      error "clock balance: column $k's band buffer and climb have different feeds"
+    }
+    set arrival [sta::pin_property [balance_pin [$slice findITerm $clock_pin]] arrival_max_rise]
+    dict set columns $k [list $slice $arrival]
+  }
+  # the smallest span that whole fine cells allow, and the fewest cells
+  set latest [tcl::mathfunc::max {*}[lmap {k v} $columns {lindex $v 1}]]
+  set best {}
+  set best_span 1e9
+  set best_cells 0
+  dict for {j v} $columns {
+    for {set m 0} {$m <= 3} {incr m} {
+      set low [expr {[lindex $v 1] + $m * $balance_fine_ps}]
+      if {$low > $latest + 1e-6} {
+        continue
+      }
+      set counts {}
+      set top -1e9
+      set cells 0
+      dict for {k w} $columns {
+        set n [expr {max(0, int(ceil(($low - [lindex $w 1]) / $balance_fine_ps - 1e-6)))}]
+        dict set counts $k $n
+        set top [expr {max($top, [lindex $w 1] + $n * $balance_fine_ps)}]
+        incr cells $n
+      }
+      set span [expr {$top - $low}]
+      if {$span < $best_span - 0.5 || (abs($span - $best_span) <= 0.5 && $cells < $best_cells)} {
+        set best $counts
+        set best_span $span
+        set best_cells $cells
+      }
+    }
+  }
+  dict for {k n} $best {
+    lassign [dict get $columns $k] slice arrival
+    set line [format "column %d: slice pin %.1f ps" $k $arrival]
+    if {$n == 0} {
+      lappend column_report $line
+      continue
+    }
+    # launch slack of the column's registers and its slice's outputs
+    set registers {}
+    dict for {key members} $balance_groups {
+      if {[regexp {^[swn]([0-9]+)[rg]} $key -> column] && $column == $k} {
+        lappend registers {*}$members
+      }
+    }
+    set slack [group_setup_slack $registers launch]
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$slice getName]]] -filter "direction==output"] {
+      set value [get_property $pin slack_max]
+      if {$value ne "INF" && $value < $slack} {
+        set slack $value
+      }
+    }
+    set allowed [expr {int(floor(($slack - $clock_balance_guard) / $balance_fine_ps))}]
+    set count [expr {max(0, min($n, $allowed))}]
+    set loads [list [[$block findInst clk_s${k}_band] findITerm A] [[$block findInst clk_s${k}_climb_0] findITerm A]]
+    lassign [[$block findInst clk_s${k}_band] getLocation] x y
+    for {set c 0} {$c < $count} {incr c} {
+      set name clk_bal_col${k}_[incr balance_added]
+      insert_buffer -buffer_cell $balance_fine_cell -load_pins [lmap iterm $loads {balance_line_pin $iterm}] \
+        -location [list [expr {$x / double($dbu) - 1.0 * ($c + 1)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      set new ""
+      foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set new [$iterm getInst]
+        }
+      }
+      if {$new eq "" || ![string match clk_bal_* [$new getName]]} {
+        error "clock balance: no new cell at column $k's foot"
+      }
+      set loads [list [$new findITerm A]]
+    }
+    if {$count < $n} {
+      incr balance_short
+    }
+    lappend column_report [format "%s, wants %d fine cells, launch setup %.1f ps allows %d: added %d" \
+      $line $n $slack $allowed $count]
+  }
+}
+
 # Slice pins' mean arrival
 set slice_arrivals {}
 foreach inst [$block getInsts] {
@@ -158,22 +284,13 @@ puts $report [format "Clock balance at SS: slice pins %.1f to %.1f ps, mean %.1f
 puts $report [format "window %.1f to %.1f ps (%+.1f to %+.1f ps), fine cell %s %.1f ps from %d cells, guard %.1f ps" \
   $window_low $window_high $balance_low $balance_high $balance_fine_cell $balance_fine_ps \
   [llength $balance_delays] $clock_balance_guard]
+foreach line $column_report {
+  puts $report $line
+}
 puts $report ""
 puts $report [format "%-8s %5s %8s %8s %8s  %s" group regs min max mean action]
 
-set balance_groups {}
-foreach net [$block getNets] {
-  if {[regexp {^clk_feed_(.+)$} [$net getName] -> key]} {
-    set registers [group_registers $net]
-    if {[llength $registers] > 0} {
-      dict set balance_groups $key $registers
-    }
-  }
-}
 
-set balance_added 0
-set balance_removed 0
-set balance_short 0
 foreach key [lsort [dict keys $balance_groups]] {
   set registers [dict get $balance_groups $key]
   lassign [group_arrivals $registers] low high mean

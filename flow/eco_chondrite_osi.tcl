@@ -18,6 +18,11 @@ set eco_slew_row_reach 12.0
 # so that the skew across the hierarchy stays within 90 ps, against the 100 ps
 # limit at SS wherever the groups fit.
 set clock_balance_window {130.0 220.0}
-# Setup slack that a moved group keeps on every path it launches (moved
+# Columns first: fine cells at the foot of each early column, so that the
+# eight slice pins span the least that whole cells allow (on the routed
+# top of runs/20: 236.7 to 265.0 ps at SS before, 255.4 to 265.0 ps after,
+# with one cell in each of columns 4 to 7; runs/21)
+set clock_balance_columns 1
+# Setup slack that a moved group or column keeps on every path it launches (moved
 # later) or captures (moved earlier), for the ECO's new route
 set clock_balance_guard 10.0

@@ -283,6 +283,34 @@ proc main {} {
       "$clock skew [ps [expr {$latest - $earliest}]] ps across the hierarchy (earliest [ps $earliest] ps at $earliest_pin), limit 100 ps"
   }
 
+  # The slice clock pins, against the plan's 15 ps between them (reported,
+  # not judged: the skew above is the specification's limit)
+  # A hierarchical pin has no timing vertex, so each slice's arrival is
+  # taken at the input of the slice's clock root buffer (clkbuf_0_core_clk,
+  # the tree builder's name), the first cell on its core_clk pin's net
+  set pin_rows {}
+  foreach cell [get_cells -quiet -hierarchical clkbuf_0_core_clk] {
+    set cell_name [get_full_name $cell]
+    foreach slice $slices {
+      if {[string first [get_full_name $slice]/ $cell_name] != 0} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        set clocks [latest_arrivals $pin rise]
+        if {[dict exists $clocks core_clk]} {
+          lappend pin_rows [list [dict get $clocks core_clk] [get_full_name $slice]]
+        }
+      }
+    }
+  }
+  if {[llength $pin_rows] == [llength $slices]} {
+    set pin_rows [lsort -real -index 0 $pin_rows]
+    line [format "     slice clock inputs latest arrival %s to %s ps, spread %s ps (slice clock root buffers' inputs; plan: pins within 15 ps)" \
+      [ps [lindex $pin_rows 0 0]] [ps [lindex $pin_rows end 0]] [ps [expr {[lindex $pin_rows end 0] - [lindex $pin_rows 0 0]}]]]
+  } else {
+    line "     slice clock inputs: [llength $pin_rows] of [llength $slices] slices with a core_clk arrival"
+  }
+
   elapsed arrivals
 
   # Worst paths for the record

@@ -207,8 +207,11 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
      - slice tree stage (runs/13): 228.5 ps after the pin at the latest
        sink; top tree stage (runs/16): slice pins at 235.9 to 239.2 ps;
        ``make check-flat`` on both final layouts: 461.9, 377.5 and
-       334.7 ps at SS, TT and FF (runs/18), and 476.0, 390.6 and 347.4 ps
-       on the top of runs/19: met
+       334.7 ps at SS, TT and FF (runs/18), 476.0, 390.6 and 347.4 ps
+       on the top of runs/19, and 474.7, 383.7 and 340.5 ps on the top of
+       runs/21, whose slice pins come at most 273.5 ps after the port and
+       within 14.0 ps of each other at SS once the ECO has balanced the
+       routed columns (30 ps apart before): met
    * - C2
      - 15 ps between slice pins plus the 88 ps measured inside the slice is
        103 ps before any top flop counts; mixing early and late derates
@@ -224,8 +227,9 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        registers in the top; on the top of runs/20, with no group clocked
        earlier than 152 ps after its slice pin, 102.5, 93.0 and 91.1 ps,
        the earliest slice 7's ingress registers at 372.4 ps and the latest
-       the top's read-back register ``cfg_rdata[111]`` at 474.9 ps at SS:
-       open at SS
+       the top's read-back register ``cfg_rdata[111]`` at 474.9 ps at SS;
+       on the top of runs/21, whose ECO balances the routed columns and
+       register groups, 80.1, 71.9 and 74.1 ps: met
    * - C3
      - A south-band flop early in the slice's window launching into an
        ingress register late in it fails hold at FF over 3,200 exposed bits.
@@ -246,8 +250,10 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        corner; shift hold misses on one scan input path (-6.6 ps at FF).
        Top of runs/20: the flow's repair sessions now time the scan ports
        for hold; 902 ECO delay cells, flat hold +25.1 ps at SS and +7.8 ps
-       at FF, and signoff's slack check passes every corner and mode:
-       met
+       at FF, and signoff's slack check passes every corner and mode. Top
+       of runs/21, with the ECO's clock balance: 868 ECO delay cells, flat
+       hold +24.2 ps at SS and +8.0 ps at FF, signoff hold +5.5 ps (shift,
+       FF), port-register skew 34.6 ps at SS against 47.05 ps: met
    * - C4
      - With the SRAMs counted once the first pass's top grid reads about
        1.70% against a 1.7% share, before channel rows and hold buffers add
@@ -260,7 +266,8 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        slice 0.467% VDD and 0.416% VSS, top 1.12% VDD and 0.95% VSS, 1.59%
        in all against 2.4%: met. The top's 16 um M9 straps break M9's 2 um
        maximum width; on the fingers that replace them (346a115) signoff's
-       ir reads 0.989% VDD and 0.762% VSS on the top of runs/19: met
+       ir reads 0.989% VDD and 0.762% VSS on the top of runs/19, and
+       1.255% VDD and 0.961% VSS on the top of runs/21 (1.72% in all): met
    * - C5
      - A 60 ps clock-path slew limit in the SDC would fail every register
        clock pin at SS, and the own check reads every tree pin.
@@ -273,7 +280,7 @@ reviewed again in the same way. These rows keep the reviewers' numbering.
        63.1 ps at TT (signoff's clocks check), on one leaf that reached
        76.8 um; with leaves split at 45 um, the top of runs/20 reads
        51.6 ps at TT and signoff's clocks check passes at every corner and
-       mode (runs/20): met
+       mode (runs/20); 50.3 ps at TT on the top of runs/21: met
    * - C6
      - The leaves balance at x = 373.2 um, and a port in the channel at
        x = 419.9 um adds 46.7 um, 20 to 26 ps, to every path.

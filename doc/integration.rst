@@ -141,27 +141,31 @@ over every flop and SRAM clock pin of both levels.
      - measured
    * - top port to each slice pin
      - 300 ps
-     - 235.9 to 239.2 ps at the top's tree stage (runs/16)
+     - at most 273.5 ps at SS, flat on the final layouts (runs/21; the
+       inputs of the slices' clock root buffers)
    * - spread of the eight slice pins
      - 15 ps
-     - 3.3 ps at the top's tree stage (runs/16)
+     - 14.0, 8.3 and 10.2 ps at SS, TT and FF, flat on the final layouts
+       (runs/21), after the ECO's fine cells at the feet of columns 4 to 7;
+       routed without them the pins spread by about 30 ps at SS (runs/20,
+       runs/21)
    * - slice pin to every flop and SRAM clock pin
      - 250 ps
-     - 228.5 ps at the slice's tree stage (runs/13)
+     - 228.5 ps at the slice's tree stage (runs/13); the final slice's own
+       flops spread over 41.8 ps at SS (runs/21)
    * - insertion delay, top port to every sink, SS (550 ps planned)
      - 600 ps
-     - 476.0 ps, flat on the final layouts of both levels (runs/19)
+     - 474.7 ps, flat on the final layouts of both levels (runs/21)
    * - insertion delay, TT and FF
      - 600 ps
-     - 390.6 and 347.4 ps, flat on the final layouts (runs/19)
+     - 383.7 and 340.5 ps, flat on the final layouts (runs/21)
    * - skew at each corner (15 ps between slice pins, 60 ps inside a slice, 25 ps in hand)
      - 100 ps
-     - 101.7, 96.1 and 94.7 ps at SS, TT and FF, flat on the final layouts
-       (runs/19): over the budget at SS
+     - 80.1, 71.9 and 74.1 ps at SS, TT and FF, flat on the final layouts
+       (runs/21)
    * - register clock pin slew, TT
      - 60 ps
-     - slice 46.5 ps (runs/18), top 63.1 ps on 3 of 10,409 pins (runs/19):
-       over the budget at the top
+     - slice 46.5 ps (runs/20), top 50.3 ps (runs/21)
 
 Port budgets
 ------------
@@ -272,9 +276,9 @@ two levels share it, because their drops add.
 The figures are static drops at TT (0.70 V) at the power of the workload run
 described below. Drop ahead of the bump pads (package, bumps and the chip's
 own distribution) is not part of them and must be budgeted by the chip.
-Measured at the virus power: slice 0.467% VDD and 0.415% VSS (runs/18), top
-0.989% VDD and 0.762% VSS (runs/19, signoff's ir check run alone on the
-recorded layout), 1.46% in all against 2.4%.
+Measured at the virus power: slice 0.467% VDD and 0.416% VSS (runs/20), top
+1.255% VDD and 0.961% VSS (runs/21, signoff's recorded run), 1.72% in all
+against 2.4%.
 
 The macro's grid ends in M9 as eight fingers of 2 um, 1 um apart, centred
 under each bump column, with VDD and VSS columns alternating every 25 um (M9
@@ -297,9 +301,9 @@ divided by 75 (for example, 500 mW at 0.70 V draws 0.71 A, or 9.5 mA a site).
 ====================================  ==========================================
 power at the virus load (TT)          figure
 ====================================  ==========================================
-slice (``osi_slice``)                 50.6 mW (signoff's power check, runs/18)
-top, slices included                  430.7 mW (signoff's power check, runs/19)
-current per VDD site                  0.615 A over 75 sites, 8.2 mA a site
+slice (``osi_slice``)                 50.65 mW (signoff's power check, runs/20)
+top, slices included                  431.2 mW (signoff's power check, runs/21)
+current per VDD site                  0.616 A over 75 sites, 8.2 mA a site
 ====================================  ==========================================
 
 Power virus
@@ -422,17 +426,14 @@ sign-off run fails the target.
 Open items
 ----------
 
-- The top's layout of runs/19 fails signoff (signoff/pending): 88 pins
-  over the slew limit at SS (nets from slice 1's spine configuration,
-  read-back and scan input cells in the west column to slice 1's west
-  pins, which run round slice 0), 3 register clock pins at 63.1 ps at TT
-  against 60 ps, and one shift-mode hold path from ``scan_in[35]``
-  (-6.6 ps at FF). Setup, func hold, DRC, LVS, routing, port-register
-  skew and power pass; IR passes in a run of its own on the same layout
-  (0.989% VDD, 0.762% VSS). Port budgets, IR and power above are those of
-  the runs/19 layout.
-- Skew across both levels is 101.7 ps at SS against 100 ps (runs/19):
-  slice 7's ingress registers in the top are the earliest sinks.
+- The top's release run had not ended when this was written: the top
+  passes its recorded signoff run (runs/21), and the slice passes its
+  recorded and release runs (runs/20).
+- The scan outputs ``scan_out[32]`` to ``[38]`` leave the west edge from
+  chain ends in the die's eastern half; their wires reach up to 3.0 ns of
+  slew at SS. No limit applies to a port, and shift timing passes with the
+  4 ns output budget, but the chip's scan path should expect slow edges
+  there until they are buffered along their route.
 - The chip's bump array: the top's drop differs by about 0.3% between
   slices under a 50 um bump pitch, and a pattern set from the slice pitch
   evens it out but leaves the 50 um pitch (runs/14).

@@ -472,3 +472,25 @@ the numbered files in this folder.
      - 0 markers on 459 windows
      - 46,417 with 902 ECO delay cells, 237 ECO buffers
      - 7,697.1 cells
+   * - top ECO with the register groups balanced on the routed clock (21)
+     - chondrite_osi
+     - RTL of 98fd016, routed top of 18f6e98, ECO of 2b50f11
+     - finish; flat timing on the flow's extraction
+     - +8.8
+     - 0
+     - +7.2 (FF, finishing stage)
+     - 0
+     - 
+     - 46,422 at the finish
+     - 
+   * - same, with the columns balanced first (21)
+     - chondrite_osi
+     - RTL of 98fd016, routed top of 18f6e98, ECO of 2291e62
+     - signoff, SIGNOFF PASS (29 passed), recorded
+     - +5.4
+     - 0
+     - +5.5 (shift, FF, signoff)
+     - 0
+     - 0 judged violations on 459 windows (551,296 markers in 18 rules that signoff does not judge)
+     - 46,391 with 868 ECO delay cells, 237 ECO buffers, 8 clock balance cells
+     - 7,695.3 cells

@@ -426,9 +426,8 @@ sign-off run fails the target.
 Open items
 ----------
 
-- The top's release run had not ended when this was written: the top
-  passes its recorded signoff run (runs/21), and the slice passes its
-  recorded and release runs (runs/20).
+- None in signoff: both levels pass their recorded and release runs
+  (slice runs/20, top runs/21).
 - The scan outputs ``scan_out[32]`` to ``[38]`` leave the west edge from
   chain ends in the die's eastern half; their wires reach up to 3.0 ns of
   slew at SS. No limit applies to a port, and shift timing passes with the

@@ -204,8 +204,9 @@ route, as the ECO now gives other long nets.
 Left open
 ---------
 
-- The top's release run (``--release``) was started on this layout after
-  the recorded run; it had not ended when this record was written.
+- Nothing of signoff. ``signoff run signoff/chondrite_osi.toml --release``
+  on this layout, after the recorded run: **SIGNOFF PASS** (30 passed;
+  not applicable: frozen, antenna, rebuilt, faults).
 - Setup at SS keeps +5.4 ps: the bridge's read-back family, which the
   global route's repair brought from -81.5 to +28.7 ps in runs/20 and
   detailed routing took back to +6.0 ps. The ECO of the groups alone read

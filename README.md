@@ -19,12 +19,11 @@ buffered spine up every channel to the slice pins and the north band.
 
 ## Status
 
-Both levels pass signoff. The slice passes its recorded and release runs
-(runs/20); the top, whose ECO now balances its routed clock and places its
-slew buffers on rows (runs/21), gives **SIGNOFF PASS** in its recorded
-run, and every own check passes on both final layouts. The top's release
-run had not ended when this was written (Release, below). Nothing stands
-in signoff/pending.
+Both levels are signed off. The slice passes its recorded and release
+runs (runs/20); the top, whose ECO now balances its routed clock and
+places its slew buffers on rows (runs/21), gives **SIGNOFF PASS** in its
+recorded and its release run, and every own check passes on both final
+layouts. Nothing stands in signoff/pending.
 
 - Slice (`osi_slice`), layout of the flow of 2acf2dd, RTL of 98fd016:
   `signoff run --record` gives **SIGNOFF PASS** (28 passed) and
@@ -112,7 +111,10 @@ both final layouts):
 
 ## Release
 
-Release 1.0: the slice is released; the top's release run is under way.
+Release 1.0: both levels are released, with the RTL of 98fd016: the slice
+on the layout of the flow of 2acf2dd, the top on the layout of the flow of
+2291e62 (its ECO on the routed database of 18f6e98); the recorded figures
+are those of commit cd76abc (runs/signoff.csv, runs/21).
 
 - `osi_slice`, layout of the flow of 2acf2dd, RTL of 98fd016:
   `signoff run signoff/osi_slice.toml --release` gives **SIGNOFF PASS**
@@ -121,11 +123,15 @@ Release 1.0: the slice is released; the top's release run is under way.
 - `chondrite_osi`, layout of the flow of 2291e62 on the routed database
   of 18f6e98, RTL of 98fd016: the recorded run gives **SIGNOFF PASS** (29
   passed; not applicable: frozen, antenna, rebuilt, faults, record;
-  runs/21). `signoff run signoff/chondrite_osi.toml --release` was started
-  on the same layout and had not ended when this was written, so the top
-  has no release verdict yet, and release 1.0 is not complete. Its
-  hand-off views and reports build from that layout with `make
-  chondrite_osi-handoff` and `make chondrite_osi-reports`.
+  runs/21), and `signoff run signoff/chondrite_osi.toml --release` on the
+  same layout gives **SIGNOFF PASS** (30 passed; not applicable: frozen,
+  antenna, rebuilt, faults). Its hand-off views and reports build from
+  that layout with `make chondrite_osi-handoff` and `make
+  chondrite_osi-reports`.
+- Signed off: both levels in func and shift at SS, TT and FF, every
+  signoff check and every own check above. Open: nothing in
+  signoff/pending; the weaknesses listed under Status (scan outputs' slew)
+  lie outside every limit that applies.
 
 ## Tools
 

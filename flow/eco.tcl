@@ -74,6 +74,18 @@ proc slew_violator_nets {} {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if {$pin eq ""} {
+        # An output port of a level that sets eco_slew_ports: its net
+        set bterm NULL
+        if {[info exists ::eco_slew_ports]} {
+          set bterm [[ord::get_db_block] findBTerm $name]
+        }
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [[$bterm getNet] getName]
+        if {$net ni $nets} {
+          lappend nets $net
+        }
         continue
       }
       set net [get_full_name [get_nets -of_objects $pin]]
@@ -448,6 +460,48 @@ foreach net_name $slew_nets {
   set net [get_nets $net_name]
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set db_net [sta::sta_to_db_net $net]
+  if {[llength $driver] == 1 && [llength $loads] == 0 && [llength [$db_net getBTerms]] == 1} {
+    # An output port's net: a chain of buffers along its route, placed from
+    # the port back to the driver, each taking the whole net that the port
+    # hangs on, so that the port keeps its net
+    set bterm [lindex [$db_net getBTerms] 0]
+    set box [$bterm getBBox]
+    lassign [eco_pin_xy $driver] x y
+    set path [guide_path $db_net [list $x $y] \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[llength $path] == 0} {
+      puts "ECO: port net $net_name has no route guide, left as it is"
+      continue
+    }
+    incr slew_nets_buffered
+    set length [path_length $path]
+    set count [expr {max(1, int(ceil($length / $eco_slew_span - 1e-9)) - 1)}]
+    set places {}
+    for {set k 1} {$k <= $count} {incr k} {
+      lappend places [placeable_on_path $path [expr {$length * $k / ($count + 1)}]]
+    }
+    set target $db_net
+    foreach place [lreverse $places] {
+      set name eco_slew_[incr slew_buffers]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$target getName]] -location $place \
+        -buffer_name $name -net_name ${name}_net
+      # the new buffer drives the port's net; its input net is the next target
+      set target NULL
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set target [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      if {$target eq "NULL"} {
+        error "ECO: no buffer found on port [$bterm getName] after inserting $name"
+      }
+      set db_net $target
+    }
+    puts [format "ECO: net %s to port %s, %.1f um along its route, %d buffers" $net_name \
+      [$bterm getName] $length $count]
+    continue
+  }
   if {[llength $driver] != 1 || [llength $loads] == 0} {
     puts "ECO: net $net_name has no single driver pin, left as it is"
     continue

@@ -26,3 +26,10 @@ set clock_balance_columns 1
 # Setup slack that a moved group or column keeps on every path it launches (moved
 # later) or captures (moved earlier), for the ECO's new route
 set clock_balance_guard 10.0
+# Output ports count among the slew endpoints, and their nets get buffers
+# along the route to the port. The scan outputs scan_out[32] to [38] are
+# pins on the west edge driven from the chains' ends in the east half of
+# the die; unbuffered, their wires reached up to 3,048 ps of slew at SS
+# (scan_out[38], about 700 um from its driver, runs/21), where no limit of
+# Liberty or the SDC applies.
+set eco_slew_ports 1

@@ -432,7 +432,8 @@ Open items
   chain ends in the die's eastern half; their wires reach up to 3.0 ns of
   slew at SS. No limit applies to a port, and shift timing passes with the
   4 ns output budget, but the chip's scan path should expect slow edges
-  there until they are buffered along their route.
+  there in release 1.0. The layout of runs/22, after the release, buffers
+  them along their routes (recorded SIGNOFF PASS, no release run yet).
 - The chip's bump array: the top's drop differs by about 0.3% between
   slices under a 50 um bump pitch, and a pattern set from the slice pitch
   evens it out but leaves the 50 um pitch (runs/14).

@@ -494,3 +494,14 @@ the numbered files in this folder.
      - 0 judged violations on 459 windows (551,296 markers in 18 rules that signoff does not judge)
      - 46,391 with 868 ECO delay cells, 237 ECO buffers, 8 clock balance cells
      - 7,695.3 cells
+   * - same, with buffers on the scan outputs' routes (22)
+     - chondrite_osi
+     - RTL of 98fd016, routed top of 18f6e98, ECO of e70e1a4
+     - signoff, SIGNOFF PASS (29 passed), recorded
+     - +23.4
+     - 0
+     - +5.6 (shift, FF, signoff)
+     - 0
+     - 0 judged violations on 459 windows (551,383 markers in 18 rules that signoff does not judge)
+     - 46,421 with 868 ECO delay cells, 267 ECO buffers, 8 clock balance cells
+     - 7,698.3 cells

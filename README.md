@@ -23,7 +23,20 @@ Both levels are signed off. The slice passes its recorded and release
 runs (runs/20); the top, whose ECO now balances its routed clock and
 places its slew buffers on rows (runs/21), gives **SIGNOFF PASS** in its
 recorded and its release run, and every own check passes on both final
-layouts. Nothing stands in signoff/pending.
+layouts. Nothing stands in signoff/pending. That is release 1.0 (tag v1.0).
+
+After the release, the top's ECO also buffers output ports along their
+routes (runs/22, flow of e70e1a4): the scan outputs `scan_out[32]` to
+`[38]`, up to 3.0 ns of slew at SS before, now carry 3 to 7 `BUFx4` each.
+On that layout `signoff run --record` gives **SIGNOFF PASS** (29 passed):
+setup +23.4 ps at SS, hold +5.6 ps (shift, FF), port-register skew
+35.0 ps, register clock-pin slew 51.0 ps at TT, IR 1.26% VDD and 0.96% VSS,
+431.2 mW; every own check passes (flat skew 80.8, 72.6 and 74.7 ps at SS,
+TT and FF; insertion 475.2 ps at SS; flat setup +23.4 ps, hold +8.0 ps at
+FF). This layout has **no release run yet** (one beside the recorded run
+ran out of memory, and one alone could not end before the session's
+stop), and its hand-off views and report excerpts were not rebuilt; the
+figures below are those of release 1.0 unless marked runs/22.
 
 - Slice (`osi_slice`), layout of the flow of 2acf2dd, RTL of 98fd016:
   `signoff run --record` gives **SIGNOFF PASS** (28 passed) and
@@ -65,12 +78,14 @@ layouts. Nothing stands in signoff/pending.
   `scan_out[32]` to `[38]` are pins on the west edge driven from the
   chains' ends in the die's eastern half, and their wires reach up to
   3.0 ns of slew at SS (`scan_out[38]`, about 700 um from its driver); a
-  few of slice 7's configuration inputs reach 466 ps at SS. Neither Liberty nor the SDC sets a
+  few of slice 7's configuration inputs reach 466 ps at SS (in runs/22 too;
+  why the ECO leaves that net unbuffered was not traced). Neither Liberty nor the SDC sets a
   limit on a port or a slice pin, so signoff does not judge them. Shift
   timing, which times the scan outputs with these slews, passes (worst
   setup slack in shift 4.98 ns), and the configuration inputs pass setup
-  and hold in signoff and in flat timing. Buffering the scan outputs along
-  their route is the next change.
+  and hold in signoff and in flat timing. The scan outputs are buffered
+  along their routes in the layout of runs/22, which is recorded but not
+  released.
 - RTL: frozen at da9e75a, changed since by the slice's reset pipeline
   (62f6b4b) and by the spine's reset copies and the bridge's check of the
   two-cycle configuration path (cd910df, 98fd016), which the top's timing
@@ -128,6 +143,9 @@ are those of commit cd76abc (runs/signoff.csv, runs/21).
   antenna, rebuilt, faults). Its hand-off views and reports build from
   that layout with `make chondrite_osi-handoff` and `make
   chondrite_osi-reports`.
+- After release 1.0: the top of runs/22 (ECO of e70e1a4, scan output
+  buffers) gives SIGNOFF PASS in its recorded run only; its release run
+  and its hand-off views are open.
 - Signed off: both levels in func and shift at SS, TT and FF, every
   signoff check and every own check above. Open: nothing in
   signoff/pending; the weaknesses listed under Status (scan outputs' slew)

@@ -104,8 +104,8 @@ Left open
 - No release run of this layout. ``signoff run --release`` was started
   beside the recorded run and the machine's memory ran out (the kernel
   stopped the release run, which had passed its first 13 checks); started
-  again alone, it could not end before this session's stop and was stopped
-  by hand. Release 1.0 stays the layout of runs/21 (tag v1.0).
+  again alone, it could not have ended in the time left, and was
+  stopped. Release 1.0 stays the layout of runs/21 (tag v1.0).
 - The hand-off views and report excerpts under runs/reports were not
   rebuilt from this layout; ``make chondrite_osi-handoff`` and ``make
   chondrite_osi-reports`` build them.

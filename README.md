@@ -90,9 +90,8 @@ figures below are those of release 1.0 unless marked runs/22.
   (62f6b4b) and by the spine's reset copies and the bridge's check of the
   two-cycle configuration path (cd910df, 98fd016), which the top's timing
   reports asked for.
-- CI (`.ci/run`, which calls `make ci`) passed at 3a60e2b in 575 s, in a
-  fresh worktree with an empty HOME; later commits change only documents
-  and records.
+- CI (`.ci/run`, which calls `make ci`) passed at 5e4f08f in 517 s, in a
+  fresh worktree with an empty HOME.
 
 Figures and the runs that made them (slice: the recorded and the release
 signoff runs of runs/20 on the layout of 2acf2dd; top: the recorded

@@ -294,7 +294,7 @@ CI_OUT := build/ci
 ci:
 	$(MAKE) ci-targets IMPL_VIEW_STAGE=place
 
-ci-targets: ci-bench-osi_slice ci-bench-chondrite_osi ci-place ci-floorplan ci-early-osi_slice ci-early-chondrite_osi
+ci-targets: ci-bench-osi_slice ci-bench-chondrite_osi ci-place ci-floorplan ci-early-osi_slice ci-early-chondrite_osi check-excerpts
 .PHONY: ci ci-targets
 
 # Mutants are drawn at the top, whose RTL holds every module of the slice too

@@ -72,14 +72,25 @@ proc slew_violator_nets {} {
   set nets {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      # The report prints names as they are: a bus pin of a block, such as
+      # a slice's g_slice[7].u_slice/cfg_wdata[24], is found only by that
+      # name, and with its brackets escaped it matched nothing, so every
+      # slice input pin over the limit was passed over without a word
+      # (466 ps at SS on that pin in runs/21 and runs/22). An instance
+      # whose name holds brackets is found either way.
+      set pin [get_pins -quiet $name]
       if {$pin eq ""} {
-        # An output port of a level that sets eco_slew_ports: its net
-        set bterm NULL
-        if {[info exists ::eco_slew_ports]} {
-          set bterm [[ord::get_db_block] findBTerm $name]
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin eq ""} {
+        # A port: an output port's net for a level that sets
+        # eco_slew_ports, else named in the log and left
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+          error "ECO: slew violator $name is neither a pin nor a port"
         }
-        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        if {![info exists ::eco_slew_ports] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+          puts "ECO: port $name over its slew limit, left as it is"
           continue
         }
         set net [[$bterm getNet] getName]

@@ -132,3 +132,16 @@ $(1)-virus:
 .PHONY: $(1)-virus
 endef
 $(foreach level,$(LEVELS),$(eval $(call virus_rule,$(level))))
+
+# The excerpts script on a reports folder of its own making: it must pass on
+# the good one and fail on the damaged one, whose worst setup path is missing
+EXCERPTS_CASES := build/cases/excerpts
+check-excerpts:
+	@rm -rf $(EXCERPTS_CASES)
+	$(PYTHON) tests/cases/report_excerpts_case.py $(EXCERPTS_CASES)/good good
+	$(PYTHON) tests/cases/report_excerpts_case.py $(EXCERPTS_CASES)/bad bad
+	$(PYTHON) scripts/report_excerpts.py $(EXCERPTS_CASES)/good case $(EXCERPTS_CASES)/good/excerpts.txt
+	@if $(PYTHON) scripts/report_excerpts.py $(EXCERPTS_CASES)/bad case $(EXCERPTS_CASES)/bad/excerpts.txt; then \
+	  echo "check-excerpts: FAIL, the damaged reports passed"; exit 1; fi
+	@echo "check-excerpts: PASS, the damaged reports failed"
+.PHONY: check-excerpts

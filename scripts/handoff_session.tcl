@@ -137,6 +137,86 @@ proc main {} {
   write_report $report_dir/${name}_electrical.rpt [list "slew and capacitance of $level in $mode at $corner ($::env(ODB))" \
     [format "%d slew and %d capacitance violations" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]] \
     {"report_check_types -max_slew -max_capacitance" "report_check_types -max_slew -max_capacitance -violators"}
+
+  # Pins of the hardened blocks: each input's transition and each output's
+  # load against the limits that the block's view carries (flow/views.tcl,
+  # which lists them in ports_CORNER.rpt beside the view), and against the
+  # plan's port drive and load (the BUFx2 transition that the view's list
+  # gives, and 4 fF)
+  foreach block $hard_blocks {
+    slice_pin_report $block $::env(SLICE_VIEWS)/ports_$corner.rpt $report_dir/${name}_${block}_pins.rpt
+  }
+}
+
+proc slice_pin_report {block limits_file out_file} {
+  global level mode corner
+  if {![file isfile $limits_file]} {
+    error "no file $limits_file"
+  }
+  set limits {}
+  set stream [open $limits_file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+) (max_transition|max_capacitance) ([0-9.]+) ([0-9.]+)$} $line -> port kind limit plan]} {
+      dict set limits $port [list $kind $limit $plan]
+    }
+  }
+  close $stream
+  if {[dict size $limits] == 0} {
+    error "no port limit in $limits_file"
+  }
+  set rows_in {}
+  set rows_out {}
+  set cells [get_cells -quiet -filter "ref_name==$block" *]
+  if {[llength $cells] == 0} {
+    error "no instance of $block"
+  }
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      set port [get_property $pin lib_pin_name]
+      if {![dict exists $limits $port]} {
+        continue
+      }
+      lassign [dict get $limits $port] kind limit plan
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      if {$kind eq "max_transition"} {
+        set value [get_property $pin slew_max]
+        lappend rows_in [list [get_full_name $pin] $value $limit $plan]
+      } else {
+        set value [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+        lappend rows_out [list [get_full_name $pin] $value $limit 4.0]
+      }
+    }
+  }
+  set file [open $out_file w]
+  puts $file "pins of the $block instances in $level, mode $mode, corner [string toupper $corner] ($::env(ODB))"
+  puts $file "limits from $limits_file; plan: the BUFx2 transition at that pin in the block, and a 4 fF load"
+  foreach {what rows unit} [list "input transition" $rows_in ps "output load" $rows_out fF] {
+    set over 0
+    set over_plan 0
+    foreach row $rows {
+      lassign $row pin value limit plan
+      if {$value > $limit} { incr over }
+      if {$value > $plan} { incr over_plan }
+    }
+    set by_slack [lsort -real -index 0 [lmap row $rows {list [expr {[lindex $row 2] - [lindex $row 1]}] {*}$row}]]
+    set by_value [lsort -real -decreasing -index 1 $rows]
+    lassign [lindex $by_slack 0] slack pin value limit
+    lassign [lindex $by_value 0] top_pin top_value top_limit
+    puts $file [format "%s: %d pins, %d over their limit, %d over the plan's; least margin %.1f %s at %s (%.1f against %.1f); highest %.1f %s at %s (limit %.1f)" \
+      $what [llength $rows] $over $over_plan $slack $unit $pin $value $limit $top_value $unit $top_pin $top_limit]
+  }
+  puts $file ""
+  puts $file "the 20 highest of each: pin, value, limit, plan"
+  foreach rows [list $rows_in $rows_out] {
+    foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 19] {
+      lassign $row pin value limit plan
+      puts $file [format "%-50s %8.1f %8.1f %8.1f" $pin $value $limit $plan]
+    }
+  }
+  close $file
 }
 
 if {[catch main message]} {

@@ -141,31 +141,31 @@ over every flop and SRAM clock pin of both levels.
      - measured
    * - top port to each slice pin
      - 300 ps
-     - at most 273.5 ps at SS, flat on the final layouts (runs/21; the
+     - at most 290.9 ps at SS, flat on the final layouts (runs/23; the
        inputs of the slices' clock root buffers)
    * - spread of the eight slice pins
      - 15 ps
-     - 14.0, 8.3 and 10.2 ps at SS, TT and FF, flat on the final layouts
-       (runs/21), after the ECO's fine cells at the feet of columns 4 to 7;
-       routed without them the pins spread by about 30 ps at SS (runs/20,
-       runs/21)
+     - 16.8, 11.6 and 13.3 ps at SS, TT and FF, flat on the final layouts
+       (runs/23), after the ECO's fine cells at the feet of the columns;
+       over the 15 ps at SS (14.0 ps in runs/21); routed without those
+       cells the pins spread by about 30 ps at SS (runs/20, runs/21)
    * - slice pin to every flop and SRAM clock pin
      - 250 ps
      - 228.5 ps at the slice's tree stage (runs/13); the final slice's own
        flops spread over 41.8 ps at SS (runs/21)
    * - insertion delay, top port to every sink, SS (550 ps planned)
      - 600 ps
-     - 474.7 ps, flat on the final layouts of both levels (runs/21)
+     - 496.2 ps, flat on the final layouts of both levels (runs/23)
    * - insertion delay, TT and FF
      - 600 ps
-     - 383.7 and 340.5 ps, flat on the final layouts (runs/21)
+     - 398.6 and 350.9 ps, flat on the final layouts (runs/23)
    * - skew at each corner (15 ps between slice pins, 60 ps inside a slice, 25 ps in hand)
      - 100 ps
-     - 80.1, 71.9 and 74.1 ps at SS, TT and FF, flat on the final layouts
-       (runs/21)
+     - 86.4, 75.8 and 77.5 ps at SS, TT and FF, flat on the final layouts
+       (runs/23)
    * - register clock pin slew, TT
      - 60 ps
-     - slice 46.5 ps (runs/20), top 50.3 ps (runs/21)
+     - slice 46.5 ps, top 38.2 ps (runs/23)
 
 Port budgets
 ------------
@@ -246,6 +246,71 @@ since their neighbours are the top's own spine and register-slice flops.
      - 30% (static in func)
      - 5 ns
 
+Slice pins
+----------
+
+The slice is signed off with every input driven by a ``BUFx2_ASAP7_75t_R``
+and every output loaded with 4 fF (the plan's port drive and load). The top
+cannot hold its slice pins to that: its spine and register-slice flops and
+the configuration wires up the channels drive the inputs, and the outputs
+see the top's wires. On the final top of runs/23, 4,229 of
+4,232 slice input pins are slower than the BUFx2 transition at that pin
+(11 ps or so at SS), and 853 of 3,384 outputs see more than
+4 fF. What the slice's signoff covers at other transitions and loads is
+therefore carried in its views as limits, which the top's timing judges
+(signoff's electrical check at the top reads them):
+
+- each data input's ``max_transition`` is the largest transition at the pin
+  at which every load that the pin drives inside the slice stays within
+  the Liberty limit that the slice's signoff judges (320 ps for the cells,
+  227 ps for the memories), after what the slice's own wire adds: 267.5 to
+  320 ps at SS, 274.9 to 320 ps at TT, 274.1 to 320 ps at FF;
+- each output's ``max_capacitance`` is the Liberty limit of the cell that
+  drives it less the slice's own load on the net: 92.16 fF at every
+  corner; its ``max_transition`` is 320 ps. The constant outputs
+  ``iv_data[15:0]`` come from tie cells and have none.
+
+``flow/views.tcl`` writes these into the views, and lists them with each
+input's BUFx2 transition in ``ports_CORNER.rpt`` beside the views. The
+top's own views (``make chondrite_osi-views``, handed off as
+``chondrite_osi_CORNER.lib``) carry limits of the same kind for the chip:
+each data input 270.3 to 319.9 ps at SS (277.2 and 276.2 ps at the least
+at TT and FF), each output 92.16 or 184.32 fF after its driver, and none
+on the 128 constant outputs. The
+views' setup and hold arcs at the inputs are single values, written at an
+ideal transition, so the timing of a slice input at the top's transition
+is measured flat, with both netlists and parasitics (``make check-flat``),
+not by the views.
+
+Measured on the final top of runs/23 (``make chondrite_osi-reports``, the
+flow's extraction, mode func):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - corner
+     - worst input transition
+     - worst output load
+   * - SS
+     - 245.8 ps at ``g_slice[0].u_slice/ks_nonce[2]`` (limit 319.5 ps); least
+       margin 57.9 ps at ``g_slice[7].u_slice/ks_valid`` (225.5 against
+       283.4 ps)
+     - 30.2 fF at ``g_slice[3].u_slice/cfg_rdata[18]`` (limit 92.16 fF)
+   * - TT
+     - 228.2 ps at ``g_slice[7].u_slice/cfg_wdata[27]`` (limit 319.4 ps);
+       least margin 87.7 ps at ``g_slice[7].u_slice/ks_valid``
+     - 30.2 fF at ``g_slice[3].u_slice/cfg_rdata[18]``
+   * - FF
+     - 225.1 ps at ``g_slice[7].u_slice/cfg_wdata[27]`` (limit 319.5 ps),
+       also the least margin (94.4 ps)
+     - 30.3 fF at ``g_slice[3].u_slice/cfg_rdata[18]``
+
+No slice pin is over its limit at any corner. Against the plan's port drive
+and load, 4,229 inputs and 853 outputs at SS are outside what the slice's
+own signoff ran at; their timing is flat timing's (above), and their
+electrical effect inside the slice is what the limits bound.
+
 Power grid and IR drop
 ----------------------
 
@@ -276,9 +341,9 @@ two levels share it, because their drops add.
 The figures are static drops at TT (0.70 V) at the power of the workload run
 described below. Drop ahead of the bump pads (package, bumps and the chip's
 own distribution) is not part of them and must be budgeted by the chip.
-Measured at the virus power: slice 0.467% VDD and 0.416% VSS (runs/20), top
-1.255% VDD and 0.961% VSS (runs/21, signoff's recorded run), 1.72% in all
-against 2.4%.
+Measured at the virus power: slice 0.467% VDD and 0.416% VSS (runs/20 and
+runs/23), top 1.011% VDD and 0.963% VSS (runs/23, signoff's recorded run),
+1.48% in all against 2.4%.
 
 The macro's grid ends in M9 as eight fingers of 2 um, 1 um apart, centred
 under each bump column, with VDD and VSS columns alternating every 25 um (M9
@@ -302,7 +367,7 @@ divided by 75 (for example, 500 mW at 0.70 V draws 0.71 A, or 9.5 mA a site).
 power at the virus load (TT)          figure
 ====================================  ==========================================
 slice (``osi_slice``)                 50.65 mW (signoff's power check, runs/20)
-top, slices included                  431.2 mW (signoff's power check, runs/21)
+top, slices included                  430.9 mW (signoff's power check, runs/23)
 current per VDD site                  0.616 A over 75 sites, 8.2 mA a site
 ====================================  ==========================================
 
@@ -426,14 +491,15 @@ sign-off run fails the target.
 Open items
 ----------
 
-- None in signoff: both levels pass their recorded and release runs
-  (slice runs/20, top runs/21).
-- The scan outputs ``scan_out[32]`` to ``[38]`` leave the west edge from
-  chain ends in the die's eastern half; their wires reach up to 3.0 ns of
-  slew at SS. No limit applies to a port, and shift timing passes with the
-  4 ns output budget, but the chip's scan path should expect slow edges
-  there in release 1.0. The layout of runs/22, after the release, buffers
-  them along their routes (recorded SIGNOFF PASS, no release run yet).
+- Signoff: both levels of release 1.1 pass their recorded runs and the
+  slice its release run (runs/23); the top's release run is given in the
+  README's release table.
+- Hold at FF is thin on the top: +0.8 ps in signoff, on the tag skid
+  registers of slice 0's spine (runs/23).
+- The eight slice clock pins spread by 16.8 ps at SS, over the plan's
+  15 ps (skew across both levels 86.4 ps, against 100 ps).
+- Most slice pins see a slower transition or a larger load than the
+  slice's own signoff drove them with; see "Slice pins".
 - The chip's bump array: the top's drop differs by about 0.3% between
   slices under a 50 um bump pitch, and a pattern set from the slice pitch
   evens it out but leaves the 50 um pitch (runs/14).

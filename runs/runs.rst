@@ -505,3 +505,25 @@ the numbered files in this folder.
      - 0 judged violations on 459 windows (551,383 markers in 18 rules that signoff does not judge)
      - 46,421 with 868 ECO delay cells, 267 ECO buffers, 8 clock balance cells
      - 7,698.3 cells
+   * - both levels rebuilt from empty, slice pin limits in the views (23)
+     - osi_slice
+     - RTL of 98fd016, flow of 03fef52
+     - signoff, SIGNOFF PASS (28 passed), recorded; release SIGNOFF PASS (29 passed)
+     - +24.2
+     - 0
+     - +7.4 (signoff)
+     - 0
+     - 0 judged violations on 38 windows
+     - 42,963, the layout of runs/20 (1,071 ECO delay cells, 150 ECO buffers)
+     - 6,543.3 cells
+   * - same (23)
+     - chondrite_osi
+     - RTL of 98fd016, flow of 03fef52, from synthesis
+     - signoff, SIGNOFF PASS (29 passed), recorded
+     - +24.0
+     - 0
+     - +0.8 (func and shift, FF, signoff)
+     - 0
+     - 0 judged violations on 459 windows (551,051 markers in rules that signoff does not judge)
+     - 45,619 with 6,802 hold buffers, 880 ECO delay cells, 227 ECO buffers
+     - 7,618.7 cells

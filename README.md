@@ -19,136 +19,85 @@ buffered spine up every channel to the slice pins and the north band.
 
 ## Status
 
-Both levels are signed off. The slice passes its recorded and release
-runs (runs/20); the top, whose ECO now balances its routed clock and
-places its slew buffers on rows (runs/21), gives **SIGNOFF PASS** in its
-recorded and its release run, and every own check passes on both final
-layouts. Nothing stands in signoff/pending. That is release 1.0 (tag v1.0).
+Release 1.1 (below) is the current state. The slice gives **SIGNOFF
+PASS** in its recorded and release runs, the top in its recorded run, and
+every own check passes on both final layouts; signoff/pending is empty.
+The top's release run on this layout started after its recorded run and
+had not ended at this commit: until it gives SIGNOFF PASS, the top's
+release 1.1 is open.
+The history of every round is in runs/ (runs/runs.rst and the numbered
+records); the figures below come from runs/23 unless the table names
+another run.
 
-After the release, the top's ECO also buffers output ports along their
-routes (runs/22, flow of e70e1a4): the scan outputs `scan_out[32]` to
-`[38]`, up to 3.0 ns of slew at SS before, now carry 3 to 7 `BUFx4` each.
-On that layout `signoff run --record` gives **SIGNOFF PASS** (29 passed):
-setup +23.4 ps at SS, hold +5.6 ps (shift, FF), port-register skew
-35.0 ps, register clock-pin slew 51.0 ps at TT, IR 1.26% VDD and 0.96% VSS,
-431.2 mW; every own check passes (flat skew 80.8, 72.6 and 74.7 ps at SS,
-TT and FF; insertion 475.2 ps at SS; flat setup +23.4 ps, hold +8.0 ps at
-FF). This layout has **no release run yet** (one beside the recorded run
-ran out of memory, and one alone could not end before the session's
-stop), and its hand-off views and report excerpts were not rebuilt; the
-figures below are those of release 1.0 unless marked runs/22.
+- Slice (`osi_slice`): the layout of runs/20, rebuilt from empty in runs/23
+  to the same figures; setup +24.2 ps, hold +7.4 ps, 50.65 mW,
+  IR 0.467% VDD.
+- Top (`chondrite_osi`): rebuilt from synthesis on the slice's new views
+  (runs/23); setup +24.0 ps at SS, hold +0.8 ps at FF (func and shift),
+  port-register skew 31.5 ps, register clock-pin slew 38.2 ps at TT,
+  IR 1.01% VDD and 0.96% VSS, 430.9 mW; flat timing: insertion 496.2 ps
+  and skew 86.4 ps at SS, hold +3.1 ps at FF.
+- Slice pins are judged at the top: the slice's views carry each input's
+  transition limit and each output's load limit, and signoff's electrical
+  check at the top reads them (doc/integration.rst, "Slice pins").
+- Open: the top's release run (above); hold at FF is thin on the top
+  (+0.8 ps in signoff); the slice clock inputs are 16.8 ps apart at SS,
+  against the plan's 15 ps (skew across the hierarchy 86.4 ps, limit
+  100 ps); the plan's port drive and load (BUFx2, 4 fF) are not met at
+  the top for most slice pins, which the views' limits bound and flat
+  timing times (runs/23, "Left open").
+- CI (`.ci/run`, which calls `make ci`) passed at 03fef52 in 811 s, in a
+  fresh worktree with an empty HOME, beside a flow run.
 
-- Slice (`osi_slice`), layout of the flow of 2acf2dd, RTL of 98fd016:
-  `signoff run --record` gives **SIGNOFF PASS** (28 passed) and
-  `--release` gives **SIGNOFF PASS** (29 passed; runs/20). Setup +24.2 ps,
-  hold +7.4 ps, worst slew 291.4 ps against 320 ps, clock-pin slew 46.5 ps
-  at TT, IR 0.467% VDD and 0.416% VSS against 0.7%, power 50.65 mW at the
-  virus workload, lines 99.6% and branches 99.4%, mutants 30 of 30 and 20
-  of 20.
-- Top (`chondrite_osi`), RTL of 98fd016, on the slice above: the routed
-  database of the flow of 18f6e98 (runs/20), then the ECO, Vt and
-  finishing stages of the flow of 2291e62 (runs/21). The ECO put one fine
-  delay cell at the foot of each of columns 4 to 7 and one on each of four
-  register-group lines, 868 hold delay cells and 237 slew buffers, and
-  routed to 0 violations. `signoff run --record` gives **SIGNOFF PASS**
-  (29 passed; runs/21):
-  - slack: setup +5.4 ps at SS (`cfg_addr[5]` to the bridge's `result`),
-    hold +5.5 ps at FF in shift and +11.3 ps at FF in func;
-  - clocks: register clock-pin slew 50.3 ps at TT against 60 ps,
-    port-register skew 34.6, 30.4 and 30.1 ps at SS, TT and FF against
-    47.05 ps (45.3 ps at SS in runs/20);
-  - electrical: no pin over a limit, worst slew 311.5 ps against 320 ps
-    (the pin of runs/20, 358.9 ps, came from a buffer that the ECO's
-    outline test pushed 84 um along its route; buffers now snap to rows);
-  - DRC on every judged rule (459 windows), LVS, routing, power
-    431.2 mW, IR 1.255% VDD and 0.961% VSS against 1.7% (1.72% in all with
-    the slice's 0.467%, against 2.4%), bench, gate-level runs, mutants,
-    equivalence, levels.
-- Own checks on the final layouts (runs/21): flat timing setup +5.4 ps and
-  hold +24.2 ps at SS, hold +8.0 ps at FF; insertion 474.7, 383.7 and
-  340.5 ps against 600 ps; **skew 80.1, 71.9 and 74.1 ps** at SS, TT and
-  FF against 100 ps (102.5 ps at SS in runs/20); the slice clock inputs
-  within 14.0, 8.3 and 10.2 ps of each other (about 30 ps before the
-  column balance, against the plan's 15 ps); register clock pins 50.3 ps
-  at TT on the top; scan shift (40 chains, 73,203 flops), four-state
-  reset, channels, SLVT (7.4% and 5.8%), utilization, IR feed points and
-  the damaged-input demonstrations pass.
-- Weaknesses outside every limit that applies, found by a session with a
-  320 ps limit set on the whole design (runs/21): the scan outputs
-  `scan_out[32]` to `[38]` are pins on the west edge driven from the
-  chains' ends in the die's eastern half, and their wires reach up to
-  3.0 ns of slew at SS (`scan_out[38]`, about 700 um from its driver); a
-  few of slice 7's configuration inputs reach 466 ps at SS (in runs/22 too;
-  why the ECO leaves that net unbuffered was not traced). Neither Liberty nor the SDC sets a
-  limit on a port or a slice pin, so signoff does not judge them. Shift
-  timing, which times the scan outputs with these slews, passes (worst
-  setup slack in shift 4.98 ns), and the configuration inputs pass setup
-  and hold in signoff and in flat timing. The scan outputs are buffered
-  along their routes in the layout of runs/22, which is recorded but not
-  released.
-- RTL: frozen at da9e75a, changed since by the slice's reset pipeline
-  (62f6b4b) and by the spine's reset copies and the bridge's check of the
-  two-cycle configuration path (cd910df, 98fd016), which the top's timing
-  reports asked for.
-- CI (`.ci/run`, which calls `make ci`) passed at 5e4f08f in 517 s, in a
-  fresh worktree with an empty HOME.
-
-Figures and the runs that made them (slice: the recorded and the release
-signoff runs of runs/20 on the layout of 2acf2dd; top: the recorded
-signoff run of runs/21 on the layout of 2291e62; own checks of runs/21 on
-both final layouts):
+Figures and the runs that made them (runs/23: both levels rebuilt with the
+flow of 03fef52; the slice's signoff runs and the top's recorded run, and
+the own checks, on those final layouts; the top's figures are recorded at
+d698cf5):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice +24.2 ps; top +5.4 ps; flat +5.4 ps at SS | runs/20, runs/21 |
-| hold, SS, TT and FF | slack >= 0 | slice +7.4 ps (worst corner); top +5.5 ps (shift, FF), +11.3 ps (func, FF); flat +24.2 ps at SS, +8.0 ps at FF | runs/20, runs/21 |
-| insertion delay across levels | at most 600 ps | 474.7, 383.7, 340.5 ps at SS, TT, FF | `make check-flat`, runs/21 |
-| skew across levels | within 100 ps | 80.1, 71.9, 74.1 ps at SS, TT, FF | `make check-flat`, runs/21 |
+| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice +24.2 ps; top +24.0 ps; flat +24.0 ps at SS | runs/23 |
+| hold, SS, TT and FF | slack >= 0 | slice +7.4 ps (worst corner); top +0.8 ps (func and shift, FF); flat +27.2 ps at SS, +3.1 ps at FF | runs/23 |
+| insertion delay across levels | at most 600 ps | 496.2, 398.6, 350.9 ps at SS, TT, FF | `make check-flat`, runs/23 |
+| skew across levels | within 100 ps | 86.4, 75.8, 77.5 ps at SS, TT, FF | `make check-flat`, runs/23 |
 | slice tree, pin to sinks at SS | at most 250 ps, spread 60 ps | latest 228.5 ps, spread 58.0 ps at the tree stage; the final slice's flops spread over 41.8 ps | runs/13, runs/21 |
-| top trunk to the slice pins | at most 300 ps, within 15 ps | at most 273.5 ps at SS; within 14.0, 8.3, 10.2 ps at SS, TT, FF (routed, after the ECO's column balance) | `make check-flat`, runs/21 |
-| clock slew | 60 ps at TT | slice 46.5 ps; top 50.3 ps at the register clock pins | runs/20, runs/21 |
-| port-register skew | signoff's 47.05 ps of the mean | slice 14.8 ps; top 34.6, 30.4, 30.1 ps at SS, TT, FF | runs/20, runs/21 |
-| detailed routing, DRC, LVS | clean | slice 0 violations, DRC passed on 38 sampled windows, LVS clean; top 0 router violations, DRC passed on 459 sampled windows, LVS clean | runs/20, runs/21 |
-| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.467% VDD, 0.416% VSS; top 1.255% VDD, 0.961% VSS; 1.72% in all | runs/20, runs/21 |
-| power, virus workload at TT | estimate 30 mW per slice | slice 50.65 mW; top 431.2 mW with the eight slices | runs/20, runs/21 |
-| throughput | one beat per cycle per slice | 1000 per mille | runs/21 |
-| latency, ingress to egress | at most 12 cycles | 10 cycles | runs/21 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/21 |
-| line and branch coverage | 90% | slice 99.6%, 99.4%; top 99.7%, 99.6% | runs/20, runs/21 |
-| slice cells | about 24,000 (ceiling 48,000) | 37,390 synthesized; 42,963 placed with ties, hold and ECO cells (1,071 ECO delay cells, 150 ECO buffers) | runs/18, runs/20 |
-| top cells, own logic | about 15,000 (ceiling 30,000 synthesized) | 24,817 synthesized; 45,278 placed after the hold stage (8,204 hold buffers); 46,391 at the end with 868 ECO delay cells, 237 ECO buffers and 8 clock balance cells | runs/20, runs/21 |
+| top trunk to the slice pins | at most 300 ps, within 15 ps | at most 290.9 ps at SS; 16.8, 11.6, 13.3 ps apart at SS, TT, FF (the plan's 15 ps missed at SS) | `make check-flat`, runs/23 |
+| clock slew | 60 ps at TT | slice 46.5 ps; top 38.2 ps at the register clock pins | runs/23 |
+| port-register skew | signoff's 47.05 ps of the mean | slice 14.8 ps; top 31.5, 30.5, 31.2 ps at SS, TT, FF | runs/20, runs/23 |
+| slice pins at the top | within the views' limits | worst input 245.8 ps (limit 319.5), least margin 57.9 ps; worst output load 30.3 fF (limit 92.16) | `make chondrite_osi-reports`, runs/23 |
+| detailed routing, DRC, LVS | clean | slice 0 violations, DRC passed on 38 sampled windows, LVS clean; top 0 router violations, DRC passed on 459 sampled windows, LVS clean | runs/23 |
+| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.467% VDD, 0.416% VSS; top 1.01% VDD, 0.96% VSS; 1.48% in all | runs/23 |
+| power, virus workload at TT | estimate 30 mW per slice | slice 50.65 mW; top 430.9 mW with the eight slices | runs/23 |
+| throughput | one beat per cycle per slice | 1000 per mille | runs/23 |
+| latency, ingress to egress | at most 12 cycles | 10 cycles | runs/23 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/23 |
+| line and branch coverage | 90% | slice 99.6%, 99.4%; top 99.7%, 99.6% | runs/23 |
+| slice cells | about 24,000 (ceiling 48,000) | 37,390 synthesized; 42,963 placed with ties, hold and ECO cells (1,071 ECO delay cells, 150 ECO buffers) | runs/18, runs/23 |
+| top cells, own logic | about 15,000 (ceiling 30,000 synthesized) | 24,817 synthesized; 45,619 at the end with 6,802 hold buffers, 880 ECO delay cells and 227 ECO buffers | runs/23 |
 | slice outline | 2.5 : 1 at 54%, at most 17,300 um2 | 82.944 x 205.2 um (17,020 um2), 54.5%, aspect 2.47 | runs/18, `make check-utilization` |
-| SLVT share | at most 25% | slice 7.4%, top 5.8% | `make check-slvt`, runs/21 |
-| scan chains | every chain shifts | slice 4 chains, 7,850 flops; top 40 chains, 73,203 flops | `make check-scan-LEVEL`, runs/21 |
-| control outputs after reset | never unknown | both levels pass | `make check-reset-LEVEL`, runs/21 |
+| SLVT share | at most 25% | slice 7.4%, top 6.0% | `make check-slvt`, runs/23 |
+| scan chains | every chain shifts | slice 4 chains, 7,850 flops; top 40 chains, 73,203 flops | `make check-scan-LEVEL`, runs/23 |
+| control outputs after reset | never unknown | both levels pass | `make check-reset-LEVEL`, runs/23 |
 | power virus toggle rate | | slice 0.140, top 0.147 per bit and cycle (RTL) | `make LEVEL-virus`, doc/testplan.rst |
 
 ## Release
 
-Release 1.0: both levels are released, with the RTL of 98fd016: the slice
-on the layout of the flow of 2acf2dd, the top on the layout of the flow of
-2291e62 (its ECO on the routed database of 18f6e98); the recorded figures
-are those of commit cd76abc (runs/signoff.csv, runs/21).
+A release is named by its commits: the commit of the flow that built each
+layout, and the commit that recorded its figures in runs/signoff.csv. The
+repository keeps no tags; `git checkout` of the flow commit and `make
+signoff` rebuild the layout (runs/23 rebuilt both levels from an empty
+build folder).
 
-- `osi_slice`, layout of the flow of 2acf2dd, RTL of 98fd016:
-  `signoff run signoff/osi_slice.toml --release` gives **SIGNOFF PASS**
-  (29 checks passed; not applicable: frozen, antenna, rebuilt, levels,
-  faults; runs/20). Its hand-off views build with `make osi_slice-handoff`.
-- `chondrite_osi`, layout of the flow of 2291e62 on the routed database
-  of 18f6e98, RTL of 98fd016: the recorded run gives **SIGNOFF PASS** (29
-  passed; not applicable: frozen, antenna, rebuilt, faults, record;
-  runs/21), and `signoff run signoff/chondrite_osi.toml --release` on the
-  same layout gives **SIGNOFF PASS** (30 passed; not applicable: frozen,
-  antenna, rebuilt, faults). Its hand-off views and reports build from
-  that layout with `make chondrite_osi-handoff` and `make
-  chondrite_osi-reports`.
-- After release 1.0: the top of runs/22 (ECO of e70e1a4, scan output
-  buffers) gives SIGNOFF PASS in its recorded run only; its release run
-  and its hand-off views are open.
-- Signed off: both levels in func and shift at SS, TT and FF, every
-  signoff check and every own check above. Open: nothing in
-  signoff/pending; the weaknesses listed under Status (scan outputs' slew)
-  lie outside every limit that applies.
+| version | layout (flow commit) | figures recorded at | osi_slice | chondrite_osi | run record |
+|---|---|---|---|---|---|
+| 1.0 | slice 2acf2dd; top: routed database of 18f6e98, ECO, Vt and finishing stages of 2291e62; RTL 98fd016 | slice 380980e, top cd76abc (release noted at a60a4e7) | `--release` SIGNOFF PASS, 29 passed | `--release` SIGNOFF PASS, 30 passed | runs/20, runs/21 |
+| after 1.0 | top: ECO of e70e1a4 (scan output buffers) on the routed database of 18f6e98 | a081490 | as 1.0 | `--record` SIGNOFF PASS, 29 passed; never released | runs/22 |
+| 1.1 | both levels from RTL with the flow of 03fef52 (RTL 98fd016) | slice 380980e (runs/23 recorded the same figures); top d698cf5 | `--record` SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | `--record` SIGNOFF PASS, 29 passed; `--release` not ended at this commit | runs/23 |
+
+In each release run, not applicable: frozen (no ECO configuration),
+antenna (the kit has no antenna rules), rebuilt, faults, and at the slice
+levels. Hand-off views (`make LEVEL-handoff`) and report excerpts
+(`make LEVEL-reports`, runs/reports/) come from the release's layouts.
 
 ## Tools
 
@@ -180,6 +129,16 @@ netlists, flat timing across the hierarchy with insertion delay and skew,
 the slice's utilization and aspect, the channels between slices, the SLVT
 share, clock slew and the IR feed points, each with a damaged input that it
 must fail on.
+
+`make signoff` from an empty build folder takes most of a working day. In
+runs/23, on 15 cores and 47 GB (THREADS 8, DROUTE_THREADS 13): the slice's
+flow 60 min (clock tree 5, hold 20, detailed route 14, ECO 15 min) and its
+views 2 min; the top's flow 118 min (grid 5, placement 4, detailed route
+50, ECO 47 min; route and ECO ran beside the slice's signoff runs);
+signoff of the slice 25 min; signoff of the top about 110 min; the own
+checks 46 min (beside the top's signoff). That is about six hours in all. A top signoff
+run needs about 24 GB, so two of them do not fit beside each other on this
+machine.
 
 ## Contents
 

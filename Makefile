@@ -290,7 +290,8 @@ include $(wildcard mk/*.mk)
 # early run of each level's constraints
 CI_OUT := build/ci
 # CI stops the slice at placement, so the top is synthesized on the placed
-# slice's views, and its early run reads them in the place of the final ones.
+# slice's views, and its early run reads them from their own folder; the
+# final views' folder is left alone.
 ci:
 	$(MAKE) ci-targets IMPL_VIEW_STAGE=place
 
@@ -317,9 +318,8 @@ ci-early-osi_slice: build/osi_slice/4_place.odb
 	signoff run signoff/osi_slice.toml --early build/osi_slice/4_place.odb --out $(CI_OUT)/early_osi_slice
 
 ci-early-chondrite_osi: build/chondrite_osi/1_synth.v $(SLICE_IMPL_VIEW_FILES)
-	mkdir -p $(SLICE_VIEWS)
-	cp $(SLICE_IMPL_VIEW_FILES) $(SLICE_VIEWS)/
-	signoff run signoff/chondrite_osi.toml --early build/chondrite_osi/1_synth.v --out $(CI_OUT)/early_chondrite_osi
+	signoff run signoff/chondrite_osi.toml --early build/chondrite_osi/1_synth.v -D slice_views=$(SLICE_IMPL_VIEWS) \
+	  --out $(CI_OUT)/early_chondrite_osi
 .PHONY: ci-early-osi_slice ci-early-chondrite_osi
 
 # Protocol models, outside CI

@@ -49,7 +49,7 @@ commands only. Every port delay names the register clock pin nearest the mean
 clock arrival as its ``-reference_pin``, and the reasons for the timing
 exceptions stay in the committed file.
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 0 C) and FF (0.77 V, 25 C).
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and pins
 ----------------

@@ -17,8 +17,10 @@ foreach suffix {L R SL} {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${suffix}_1x_220121a.lef
 }
 
-# Corners by their cell library tag: SS at 0.63 V and 100 C, FF at 0.77 V
-# and 25 C, TT at 0.70 V and 0 C
+# Corners by their cell library tag (the libraries' nom_voltage and
+# nom_temperature): SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at
+# 0.77 V and 0 C
+
 set corners {ss SS ff FF tt TT}
 
 proc cell_libs {corner vts} {

@@ -2,6 +2,12 @@ include = ["signoff/chondrite_osi.limits.toml", "signoff/chondrite_osi.power.tom
 design = "design.json"
 patience = 4
 
+# The slice's views: the final ones, which the hand-off, the top's flow and
+# sign-off read. CI's early run of the top passes the placed slice's views
+# with -D slice_views=build/osi_slice/views_place.
+[vars]
+slice_views = "build/osi_slice/views"
+
 [files]
 synth = "build/chondrite_osi/1_synth.v"
 odb = "build/chondrite_osi/6_final.odb"
@@ -17,9 +23,9 @@ sdc = ["constraints/chondrite_osi.sdc"]
 
 [[macro]]
 name = "osi_slice"
-lef = "build/osi_slice/views/osi_slice.lef"
+lef = "$slice_views/osi_slice.lef"
 gds = "build/osi_slice/6_final.gds"
-lib = { slow = "build/osi_slice/views/osi_slice_ss.lib", typical = "build/osi_slice/views/osi_slice_tt.lib", fast = "build/osi_slice/views/osi_slice_ff.lib" }
+lib = { slow = "$slice_views/osi_slice_ss.lib", typical = "$slice_views/osi_slice_tt.lib", fast = "$slice_views/osi_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

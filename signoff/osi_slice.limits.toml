@@ -42,7 +42,7 @@ uncertainty_ns = [0.008, 0.028]
 figure = "bench_throughput_permille"
 min = 1000
 
-# outline at 54% utilization, fixed at RTL freeze: 82.944 x 207.36 um
+# outline at 54% utilization and 2.5 : 1, derived from the synthesized cells
 [[goal]]
 figure = "die_area_um2"
 max = 17300

@@ -204,9 +204,11 @@ or whose IV was dropped.
 The tag port carries no sequence number, so the slice keeps two counts per
 channel to tell which IV a tag answers: *owed*, the IVs queued for which no
 tag has come back, and *stale*, the tags still to come that belong to no
-multiframe any more and must be thrown away. Both count to 7 and stop there,
-so the engine may hold at most seven IVs of one channel. A compliant engine
-holds at most two. A third flag, *current IV*, records that the current
+multiframe any more and must be thrown away. Both count to 15 and stop
+there. The engine may hold at most seven IVs of one channel, and four more
+can wait in the slice's IV queue and two in the top's IV register slice, so
+at most 13 are outstanding and neither count reaches its limit. A compliant
+engine holds at most two. A third flag, *current IV*, records that the current
 multiframe's IV was queued.
 
 - Queuing an IV adds one to *owed*.

@@ -181,17 +181,39 @@ Each run is one entry of the bench's plusargs in design.json.
        the time. Tags back to back, a late tag followed by timely ones on two
        channels, and a channel that runs its first multiframes without a key
        before its switchover. Then, after a core reset, all 64 channels of
-       slice 0 are walked through the counts: owed up to 7 and held there,
-       stale to 6 by missing tags and to 7 by a disable, a stale tag decided
-       in the cycle of a swap, the held tags returned as late, written and
-       duplicate, and tags placed at offsets 0, 1 and 2. ``+corrupt=walk``
+       slice 0 are walked through the counts: owed up to 15 and held there,
+       stale to 14 by missing tags and to 15 by a disable, a stale tag
+       decided in the cycle of a swap, the held tags returned as late,
+       written and duplicate, and tags placed at offsets 0, 1 and 2. To reach
+       the stop, the engine model holds 17 IVs of each channel, more than
+       the seven that the specification allows it. ``+corrupt=walk``
        damages the walk's own check. Last, after another core reset, every
        channel of every slice gets two tags that answer no IV, three cycles
        apart, and each slice's duplicate counter must read 128.
        ``+corrupt=stray`` damages the check that the two tags of each
-       channel were taken in cycles of opposite parity.
+       channel were taken in cycles of opposite parity. The run then drains
+       the models and brings the top up again, with both resets and new
+       models, for the IV backlog: the most IVs that can be outstanding for
+       one channel at the top's ports. Channel 21 of slice 2 runs five-beat
+       frames back to back at *F* = 4, with its tag bytes in beat 0, so a
+       multiframe starts every 20 cycles. Tags of IVs 0 to 2 come back in
+       time, then the engine model keeps IVs 3 to 9, and ``iv_ready`` stays
+       low over starts 10 to 16, so IVs 10 to 15 wait in the slice's queue
+       and the top's register slice and IV 16 is dropped. With 13 IVs
+       outstanding the port is released, and tags 3 to 15 come back as fast
+       as the tag port takes them, each after its deadline. The burst
+       crosses swaps, so the model follows every place in the burst that a
+       swap can take. All 13 must count late, and the first timely tag (IV
+       17) must land in multiframe 19. The bench checks the tag bytes of
+       every multiframe against the tags taken at the port as well as the
+       model, and expects 13 late tags, 14 missing, one dropped IV and no
+       duplicates. A count that stops at 7 takes a late tag as current and
+       places it in multiframe 18.
      - Tags; Counter blocks; Key switchover
      - R2
+
+The counts run is the longest, with 46,768 core cycles and 8.6 s of
+processor time in the top's latest bench check.
 
 The protocol models (doc/protocol_models.rst, section "Test cases for the
 bench") give eight cases. Cases 1, 2, 3, 5, 6 and 7 are in ``protocol``, case
@@ -316,10 +338,11 @@ tag bits in beats 0 to 3 would only take the place of template bytes. So
 frame *f* places tag bytes 4 *f* and 4 *f* + 1.
 
 The warm-up and the keys make the run longer. It takes 46,709 core cycles
-(217,248 with ``+slow_registers=1``). In signoff's bench checks it took
-11.4 s of processor time at the top and 12.3 s at the slice, and the twelve
-runs took 40.3 s and 46.7 s, over the 40 s that the check aims at. Other
-jobs shared the machine during both checks.
+(217,248 with ``+slow_registers=1``). In the top's latest bench check it
+took 11.1 s of processor time, and the twelve runs took 39.6 s, just under
+the 40 s that the check aims at. The slice's bench check was last run
+before the counts run grew, and there the run took 12.3 s and the twelve
+runs 46.7 s. Other jobs shared the machine during these checks.
 
 What is not reached
 -------------------
@@ -340,18 +363,26 @@ What is not reached
 Assumptions where the specification is open
 -------------------------------------------
 
-- The reserved justification code is sent only on running channels after
-  their first frame, and ``MF_CONFIG`` changes only while no channel has
-  traffic, so the bench never depends on how those are handled elsewhere.
+- The specification reads the reserved justification code on every SOF
+  beat, whether the channel runs or not, and the model counts it that way.
+  The runs send it only on running channels after their first frame,
+  though, so a reserved code on a channel that does not run is modelled but
+  not exercised. The random inputs before the first reset in ``reset_min``
+  are not judged.
+- Every overhead beat takes *F* afresh at the channel state stage, so the
+  tags of a channel that runs across a change of *F* are not kept. The runs
+  change ``MF_CONFIG`` only while no channel has traffic, and the bench
+  checks no change of *F* under traffic.
 - A switchover that is pending for a channel that is then disabled may be
   applied at once or at the channel's next start. Both give the same IVs
   after the channel starts again, and the bench reads the channel only then.
 - An IV leaves within 40 cycles of its multiframe start while ``iv_ready``
   is high. The specification now states five cycles from an empty queue,
   and the bench does not check that figure yet.
-- A tag offered outside a core reset is taken within four cycles. The
-  specification says that the tag port takes at most one tag every two
-  cycles, but not that it must take one.
+- Outside a core reset an offered tag waits at most one cycle at the top,
+  as the specification now states. The bench checks only a looser bound,
+  and fails a run when a tag has been offered for four cycles without being
+  taken.
 - The model predicts a full IV queue from the IVs seen at the port before
   the multiframe start. That is exact only while no IV leaves in the few
   cycles around it, so the runs that fill the queue release ``iv_ready``
@@ -462,17 +493,17 @@ keyed. Five rounds cover every slice, for about 5,500 core cycles.
 Stray tags
 ~~~~~~~~~~
 
-The counts run ends with a core reset, after which no channel owes a tag.
-Channel by channel, the engine model of every slice then returns two tags
-that answer no IV, the second three cycles after the first. The
-specification counts both as duplicates, so each slice's duplicate counter
-must read 128. Because the tag port takes them without a wait, the two tags
-of a channel are decided in cycles of opposite parity, and the bench checks
-that from the cycles in which they were taken. An owed count that is
-nonzero with nothing owed, in either of two adjacent cycles, therefore
-leaves the counter short, on every channel of every slice. The channels
-stay disabled, since a tag is judged against the counts alone. The sweep
-adds 536 core cycles to the counts run.
+After the walk, the counts run applies a core reset, after which no
+channel owes a tag. Channel by channel, the engine model of every slice
+then returns two tags that answer no IV, the second three cycles after the
+first. The specification counts both as duplicates, so each slice's
+duplicate counter must read 128. Because the tag port takes them without a
+wait, the two tags of a channel are decided in cycles of opposite parity,
+and the bench checks that from the cycles in which they were taken. An owed
+count that is nonzero with nothing owed, in either of two adjacent cycles,
+therefore leaves the counter short, on every channel of every slice. The
+channels stay disabled, since a tag is judged against the counts alone.
+The sweep adds 536 core cycles to the counts run.
 
 This covers the class of mutant 95 and of the other owed bits inverted in
 the same way. A count that goes wrong only from four owed up is still
@@ -484,14 +515,14 @@ Results
 With both tests the mutant run at the top catches all 30 drawn mutants and
 all 20 in control logic, on the same draw (one more drawn mutant was
 proved equivalent and replaced). Line and branch coverage stay at 99.7% and
-99.6%. The twelve runs take 37.6 s of processor time at the top, against
+99.6%. The twelve runs took 37.6 s of processor time at the top, against
 38.5 s before.
 
 With the stray tags added as well, the mutant run at the top catches all 30
 drawn mutants and all 20 in control logic, again on the same draw, and
 mutant 95 is caught by ``counts`` (slice 6 reads 127 duplicates, not 128).
-The twelve runs on the RTL take 22.3 s of processor time in the bench
-check, and the counts run takes 33,741 core cycles, against 33,205 before.
+The twelve runs on the RTL took 22.3 s of processor time in the bench
+check, and the counts run took 33,741 core cycles, against 33,205 before.
 
 ======  ================================================  ========  ============
 mutant  change                                            before    caught by

@@ -153,17 +153,20 @@ module osi_chan_state (
   logic               tag_word;
   logic               s3_clk;
 
-  // tags owed by the engine, and the stale ones among them
-  logic [63:0][2:0]   owed;
-  logic [63:0][2:0]   stale;
+  // tags owed by the engine, and the stale ones among them. Each count stops
+  // at 15, above the 13 IVs of a channel that can be outstanding at the top's
+  // ports while the engine holds at most seven (four more in the slice's IV
+  // queue and two in the top's IV register slice).
+  logic [63:0][3:0]   owed;
+  logic [63:0][3:0]   stale;
   logic [63:0]        current_iv;
   logic               iv_queued;
-  logic [2:0]         beat_owed;
-  logic [2:0]         beat_stale;
+  logic [3:0]         beat_owed;
+  logic [3:0]         beat_stale;
   logic               beat_current_iv;
   logic               writer_same;
   logic               written_same;
-  logic [3:0]         not_due;
+  logic [4:0]         not_due;
   logic               due_plain;
   logic               due_written;
   logic               stale_due;
@@ -406,11 +409,11 @@ module osi_chan_state (
 
   // tag counts of the beat's channel
   always_comb begin
-    beat_owed = 3'd0;
-    beat_stale = 3'd0;
+    beat_owed = 4'd0;
+    beat_stale = 4'd0;
     for (int c = 0; c < 64; c++) begin
-      beat_owed = beat_owed | (owed[c] & {3{s2_select[c]}});
-      beat_stale = beat_stale | (stale[c] & {3{s2_select[c]}});
+      beat_owed = beat_owed | (owed[c] & {4{s2_select[c]}});
+      beat_stale = beat_stale | (stale[c] & {4{s2_select[c]}});
     end
   end
 
@@ -423,9 +426,9 @@ module osi_chan_state (
   // then the late swap only select.
   assign writer_same = |(writer_select & s2_select);
   assign written_same = tag_return && !tag_discard && writer_same;
-  assign not_due = {1'b0, beat_stale} + 4'(beat_current_iv);
+  assign not_due = {1'b0, beat_stale} + 5'(beat_current_iv);
   assign due_plain = {1'b0, beat_owed} > not_due;
-  assign due_written = {1'b0, beat_owed} > not_due + 4'd1;
+  assign due_written = {1'b0, beat_owed} > not_due + 5'd1;
   assign stale_due = written_same ? due_written : due_plain;
   assign stale_swap = swap && !beat_arrived && stale_due;
 
@@ -442,12 +445,12 @@ module osi_chan_state (
     logic       return_here;
     logic       discard_here;
     logic       stale_here;
-    logic [2:0] owed_if_queued;
-    logic [2:0] owed_if_not;
-    logic [2:0] owed_next;
-    logic [2:0] stale_if_swap;
-    logic [2:0] stale_if_not;
-    logic [2:0] stale_kept;
+    logic [3:0] owed_if_queued;
+    logic [3:0] owed_if_not;
+    logic [3:0] owed_next;
+    logic [3:0] stale_if_swap;
+    logic [3:0] stale_if_not;
+    logic [3:0] stale_kept;
 
     assign beat_here = s2_select[c];
     assign config_here = chan_write && chan_write_index == 6'(c);
@@ -530,17 +533,17 @@ module osi_chan_state (
     assign discard_here = tag_discard && writer_select[c];
     assign stale_here = beat_here && stale_swap;
 
-    assign owed_if_queued = (return_here || owed[c] == 3'd7) ? owed[c] : owed[c] + 3'd1;
-    assign owed_if_not = return_here ? owed[c] - 3'd1 : owed[c];
+    assign owed_if_queued = (return_here || owed[c] == 4'd15) ? owed[c] : owed[c] + 4'd1;
+    assign owed_if_not = return_here ? owed[c] - 4'd1 : owed[c];
     assign owed_next = queue_here ? owed_if_queued : owed_if_not;
-    assign stale_if_swap = (discard_here || stale[c] == 3'd7) ? stale[c] : stale[c] + 3'd1;
-    assign stale_if_not = discard_here ? stale[c] - 3'd1 : stale[c];
+    assign stale_if_swap = (discard_here || stale[c] == 4'd15) ? stale[c] : stale[c] + 4'd1;
+    assign stale_if_not = discard_here ? stale[c] - 4'd1 : stale[c];
     assign stale_kept = stale_here ? stale_if_swap : stale_if_not;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        owed[c] <= 3'd0;
-        stale[c] <= 3'd0;
+        owed[c] <= 4'd0;
+        stale[c] <= 4'd0;
         current_iv[c] <= 1'b0;
       end else begin
         owed[c] <= owed_next;
@@ -559,8 +562,8 @@ module osi_chan_state (
       end
     end
 
-    assign tag_owed[c] = owed[c] != 3'd0;
-    assign tag_stale[c] = stale[c] != 3'd0;
+    assign tag_owed[c] = owed[c] != 4'd0;
+    assign tag_stale[c] = stale[c] != 4'd0;
   end
 
   // fields for S3

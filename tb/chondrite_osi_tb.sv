@@ -328,6 +328,26 @@ module chondrite_osi_tb;
     tag_data <= drive_tag_data;
   end
 
+  // IVs, tags and SOF beats of one channel at the ports, for tests that
+  // check every multiframe of it
+  int watch_slice;
+  int watch_chan;
+  bit [47:0] watch_ivs [$];
+  bit [127:0] watch_tags [$];
+  bit [255:0] watch_sofs [$];
+
+  always @(posedge core_clk) begin
+    if (watch_slice >= 0) begin
+      int k;
+      bit [5:0] c;
+      k = watch_slice;
+      c = 6'(watch_chan);
+      if (iv_valid[k] && iv_ready[k] && iv_chan[6*k +: 6] == c) watch_ivs.push_back(iv_data[128*k + 16 +: 48]);
+      if (tag_valid[k] && tag_ready[k] && tag_chan[6*k +: 6] == c) watch_tags.push_back(tag_data[128*k +: 128]);
+      if (out_valid[k] && out_sof[k] && out_chan[6*k +: 6] == c) watch_sofs.push_back(out_data[256*k +: 256]);
+    end
+  end
+
   // register port checks
   always @(posedge reg_clk) begin
     bit low_before;
@@ -744,25 +764,28 @@ module chondrite_osi_tb;
 
   // end of every run
 
-  task automatic finish_run();
+  int checked_beats;
+  int checked_ivs;
+
+  // Also called before a second bring_up in one run, since bring_up
+  // replaces the models and whatever they still expect.
+  task automatic drain_models();
     int candidates = 0;
     traffic_off();
     wait_cycles(LOOKAHEAD + 4 * GUARD + MAX_LATENCY + 40);
     for (int k = 0; k < SLICES; k++) begin
       board[k].drain(cycle);
       if (board[k].candidates.size() > 1) candidates++;
+      checked_beats += board[k].beats_checked;
+      checked_ivs += board[k].ivs_checked;
     end
     if (candidates > 0) $display("note: %0d slices end with more than one outcome still open", candidates);
-    begin
-      int beats = 0;
-      int ivs = 0;
-      for (int k = 0; k < SLICES; k++) begin
-        beats += board[k].beats_checked;
-        ivs += board[k].ivs_checked;
-      end
-      $display("checked %0d egress beats and %0d IVs in %0d core cycles", beats, ivs, cycle);
-      $display("FIGURE cycles %0d", cycle);
-    end
+  endtask
+
+  task automatic finish_run();
+    drain_models();
+    $display("checked %0d egress beats and %0d IVs in %0d core cycles", checked_beats, checked_ivs, cycle);
+    $display("FIGURE cycles %0d", cycle);
     if (osi_log::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2083,14 +2106,18 @@ module chondrite_osi_tb;
     for (int k = 0; k < SLICES; k++) check_reg(slice_address(k, REG_CHANNEL + 12'(4 * 44)));
     walk_counts();
     stray_tags();
+    drain_models();
+    iv_backlog();
   endtask
 
   // Owed and stale counts through their range on all 64 channels of slice 0.
-  // Nine multiframes pass with the engine holding every tag, so owed climbs
-  // to 7 and stops there, and stale follows one behind with each missing
-  // tag. On the odd channels one tag comes back in the meantime, as a stale
-  // tag decided in the cycle of a swap. The even channels are then disabled
-  // with seven tags owed, and the held tags come back with no beats running:
+  // Seventeen multiframes pass with the engine holding every tag, so owed
+  // climbs to 15 and stops there, and stale follows one behind with each
+  // missing tag. The engine holds more IVs than its limit of seven on
+  // purpose, since no compliant engine takes the counts to their stop. On
+  // the odd channels one tag comes back in the meantime, as a stale tag
+  // decided in the cycle of a swap. The even channels are then disabled
+  // with 15 tags owed, and the held tags come back with no beats running:
   // the stale ones count late, one tag of each odd channel is written, and
   // the rest are duplicates. The odd channels are disabled after that, and
   // every channel is keyed and enabled again for three multiframes with
@@ -2131,27 +2158,27 @@ module chondrite_osi_tb;
     m = board[0].model();
     for (int c = 0; c < CHANNELS; c++) base[c] = m.swaps[c];
 
-    // Nine multiframe starts. The odd channels' tag at the fifth swap is sent
-    // two cycles after the swap beat, which puts its decision in the swap's
-    // cycle, and stale stays at 3. The even channels skip it, because their
-    // disable below sets stale again and would hide a wrong count.
+    // Seventeen multiframe starts. The odd channels' tag at the fifth swap is
+    // sent two cycles after the swap beat, which puts its decision in the
+    // swap's cycle, and stale stays at 3. The even channels skip it, because
+    // their disable below sets stale again and would hide a wrong count.
     traffic_on(0);
     wait_cycles(CHANNELS * 50 + LOOKAHEAD);
     for (int c = 1; c < CHANNELS; c += 2) engine[0].time_held(c, base[c] + 5, 2);
-    wait_cycles(CHANNELS * 115);
+    wait_cycles(CHANNELS * 280);
     wait_quiet();
     wait_cycles(MAX_LATENCY + 4 * GUARD);
     m = board[0].model();
     for (int c = 0; c < CHANNELS; c++) begin
       int held = engine[0].jobs[c].size();
-      if (held != 9 - c % 2 || m.owed[c] != 7 || m.stale[c] != 6 || corrupt_now("walk")) begin
-        osi_log::error($sformatf("walk: channel %0d holds %0d tags with owed %0d and stale %0d, expected %0d, 7 and 6",
-                                 c, held, m.owed[c], m.stale[c], 9 - c % 2));
+      if (held != 17 - c % 2 || m.owed[c] != 15 || m.stale[c] != 14 || corrupt_now("walk")) begin
+        osi_log::error($sformatf("walk: channel %0d holds %0d tags with owed %0d and stale %0d, expected %0d, 15 and 14",
+                                 c, held, m.owed[c], m.stale[c], 17 - c % 2));
       end
     end
     read_counters(0);
 
-    // even channels disabled with seven tags owed, then the held tags back
+    // even channels disabled with 15 tags owed, then the held tags back
     for (int c = 0; c < CHANNELS; c += 2) begin
       disable_channel(0, c, 2);
       key_enable(c, 1'(c % 4 == 0));
@@ -2217,6 +2244,137 @@ module chondrite_osi_tb;
       end
       check_reg(slice_address(k, REG_TAG_DUPLICATE));
     end
+  endtask
+
+  // One channel with 13 IVs outstanding at the top's ports: seven held by
+  // the engine, four in the slice's IV queue and two in the top's IV
+  // register slice, with the next IV dropped. The held tags then come back
+  // one after another, each after its deadline, and must all be thrown away
+  // as late, so that the first timely tag lands in its own multiframe.
+  // Frames of five beats back to back at F = 4 start a multiframe every 20
+  // cycles. No cycle is then clear of a swap or start, so ordinary tags
+  // would never leave, and every tag is timed from its deadline swap. It
+  // ends the counts run with a bring_up of its own, which resets the core
+  // and replaces the models, and a watchdog counted from its start.
+  task automatic iv_backlog();
+    bit [127:0] oh;
+    bit [127:0] tag;
+    int tag_lanes [4] = '{6, 13, 20, 27};
+    int k = 2;
+    int c = 21;
+    osi_slice_model m;
+    max_cycles = cycle + 20000;
+
+    // Step off the clock edge first, since a reset that asserts at the edge
+    // itself reaches the top one cycle after the bench counts it.
+    #(0.1);
+    bring_up();
+
+    // four tag bytes in beat 0, offset 0
+    spread_profile(16, 0, insert_cap(), oh, tag);
+    foreach (tag_lanes[i]) begin
+      oh[tag_lanes[i]] = 0;
+      tag[tag_lanes[i]] = 1;
+    end
+    write_profile(k, 1, oh, tag, an_setting(1, 16));
+    write_template(k, c, visible_template());
+    key_channel(k, c, 1, rng.next());
+    enable_channel(k, c, 1);
+    traffic[k].use_channels(c, 1, 5);
+    traffic[k].just_mode[c] = JUST_FIXED;
+    traffic[k].just_value[c] = 2'd0;
+    engine[k].spacing = 1;
+    engine[k].policy[c] = POLICY_TIMED;
+    engine[k].delta[c] = -10;
+    board[k].tag_bursts = 1;
+    watch_slice = k;
+    watch_chan = c;
+    traffic_on(k);
+
+    // Tags of IVs 0 to 2 come back ten cycles before their deadlines, then
+    // the engine keeps IVs 3 to 9.
+    while (engine[k].received[c] < 3 && cycle < max_cycles) wait_cycles(1);
+    engine[k].policy[c] = POLICY_KEEP;
+    while (engine[k].received[c] < 10 && cycle < max_cycles) wait_cycles(1);
+
+    // The IV port stalls over multiframe starts 10 to 16, so IVs 10 to 15
+    // wait and IV 16 is dropped.
+    engine[k].ready_mode = READY_LOW;
+    board[k].iv_patience = 100000;
+    while (board[k].model().counter[c] < 16 && cycle < max_cycles) wait_cycles(1);
+    m = board[k].model();
+    if (m.owed[c] != 13 || m.stale[c] != 12 || engine[k].jobs[c].size() != 7 || m.count_low[CNT_DROPPED] != 1) begin
+      osi_log::error($sformatf("backlog: owed %0d and stale %0d with %0d tags held and %0d IVs dropped, expected 13, 12, 7 and 1",
+                               m.owed[c], m.stale[c], engine[k].jobs[c].size(), m.count_low[CNT_DROPPED]));
+    end
+
+    // The port takes IVs again once the model has passed start 16, about
+    // eight cycles after it. The model sees a full queue only where no IV
+    // leaves near a start, so the release keeps clear of both starts. Tags 3
+    // to 15 follow as fast as the tag port takes them, then tags come back
+    // in time from IV 17 on.
+    engine[k].ready_mode = READY_HIGH;
+    board[k].iv_since = cycle;
+    board[k].iv_patience = 400;
+    engine[k].policy[c] = POLICY_RUSH;
+    engine[k].rush_held(c);
+    while (engine[k].received[c] < 16 && cycle < max_cycles) wait_cycles(1);
+    engine[k].policy[c] = POLICY_TIMED;
+    while (board[k].model().counter[c] < 24 && cycle < max_cycles) wait_cycles(1);
+    traffic_off();
+    wait_cycles(LOOKAHEAD + MAX_LATENCY + 40);
+
+    read_counters(k);
+    check_backlog_counters(k);
+    check_backlog_tags(tag_lanes);
+    check_reg(slice_address(k, REG_CHANNEL + 12'(4 * c)));
+  endtask
+
+  // 13 tags late, 14 swaps without a tag (tags 3 to 16) and one IV dropped
+  task automatic check_backlog_counters(input int k);
+    int expected [COUNTERS] = '{0, 14, 13, 0, 1, 0};
+    string names [COUNTERS] = '{"LANE_OVERFLOW", "TAG_MISSING", "TAG_LATE", "TAG_DUPLICATE", "IV_DROPPED", "JUST_RESERVED"};
+    for (int i = CNT_MISSING; i <= CNT_DROPPED; i++) begin
+      bit [31:0] value;
+      read_reg(slice_address(k, REG_LANE_OVERFLOW + 12'(4 * i)), value);
+      if (value != 32'(expected[i])) osi_log::error($sformatf("backlog: %s reads %0d, expected %0d", names[i], value, expected[i]));
+    end
+  endtask
+
+  // Multiframe m places the tag of IV m - 2 if that tag was in time (IVs 0
+  // to 2 and 17 on) and 0x00 bytes otherwise. Frame f carries tag bytes 4f
+  // to 4f + 3 in the tag lanes of its SOF beat.
+  task automatic check_backlog_tags(input int tag_lanes [4]);
+    int multiframes = (watch_sofs.size() + 3) / 4;
+    int wrong = 0;
+    bit [127:0] tag_of [int];
+    foreach (watch_ivs[i]) if (i < watch_tags.size()) tag_of[int'(watch_ivs[i])] = watch_tags[i];
+    if (multiframes < 24) osi_log::error($sformatf("backlog: only %0d multiframes left the top", multiframes));
+    for (int mf = 0; mf < multiframes; mf++) begin
+      int iv = mf - 2;
+      bit timely = (iv >= 0 && iv <= 2) || iv >= 17;
+      for (int f = 0; f < 4 && 4 * mf + f < watch_sofs.size(); f++) begin
+        bit [255:0] beat = watch_sofs[4 * mf + f];
+        for (int b = 0; b < 4; b++) begin
+          int index = 4 * f + b;
+          bit [7:0] seen = beat[8 * tag_lanes[b] +: 8];
+          bit [7:0] expected = 8'h00;
+          if (timely) begin
+            if (!tag_of.exists(iv)) begin
+              osi_log::error($sformatf("backlog: no tag was taken for IV %0d", iv));
+              timely = 0;
+            end else begin
+              expected = tag_of[iv][127 - 8 * index -: 8];
+            end
+          end
+          if (seen != expected) begin
+            wrong++;
+            if (wrong <= 8) osi_log::error($sformatf("backlog: multiframe %0d frame %0d tag byte %0d is %h, expected %h", mf, f, index, seen, expected));
+          end
+        end
+      end
+    end
+    $display("backlog: tag bytes of %0d multiframes checked, %0d wrong", multiframes, wrong);
   endtask
 
   // a disabled channel of slice 0 keyed at once, then enabled on profile 2
@@ -2386,6 +2544,10 @@ module chondrite_osi_tb;
     last_aborted = 0;
     reg_timeout = 20000;
     last_traffic_cycle = -1000;
+    watch_slice = -1;
+    watch_chan = 0;
+    checked_beats = 0;
+    checked_ivs = 0;
     max_cycles = 400000;
     core_rst_n = 1;
     reg_rst_n = 1;

@@ -19,6 +19,9 @@ package osi_tb_pkg;
   // engine can see the swaps that are coming.
   localparam int LOOKAHEAD = 16;
 
+  // the owed and stale counts of a channel stop here
+  localparam int TAG_COUNT_LIMIT = 15;
+
   // status counters
   localparam int CNT_OVERFLOW = 0;
   localparam int CNT_MISSING = 1;
@@ -608,7 +611,7 @@ package osi_tb_pkg;
       iv.data = {nonce[c], counter[c], 16'h0000};
       ivs.push_back(iv);
       ivs_kept++;
-      if (owed[c] < 7) owed[c]++;
+      if (owed[c] < TAG_COUNT_LIMIT) owed[c]++;
       current_iv[c] = 1;
       if (debug) $display("model %0d cycle %0d: IV chan %0d counter %0d swaps %0d", slice, cycle, c, counter[c], swaps[c]);
     endfunction
@@ -619,7 +622,7 @@ package osi_tb_pkg;
       end else if (!arrived[c]) begin
         count(CNT_MISSING);
       end
-      if (!arrived[c] && owed[c] > stale[c] + int'(current_iv[c]) && stale[c] < 7) stale[c]++;
+      if (!arrived[c] && owed[c] > stale[c] + int'(current_iv[c]) && stale[c] < TAG_COUNT_LIMIT) stale[c]++;
       if (debug) $display("model %0d cycle %0d: swap %0d chan %0d arrived %0d owed %0d stale %0d", slice, cycle, swaps[c] + 1, c, arrived[c], owed[c], stale[c]);
       placing[c] = !placing[c];
       placing_valid[c] = arrived[c];
@@ -1103,6 +1106,7 @@ package osi_tb_pkg;
     int iv_since;
     int iv_ready_low;
     int tag_ids;
+    bit tag_bursts;
     int beats_checked;
     int ivs_checked;
     osi_engine engine;
@@ -1138,6 +1142,7 @@ package osi_tb_pkg;
       iv_since = 0;
       iv_ready_low = 0;
       tag_ids = 0;
+      tag_bursts = 0;
       beats_checked = 0;
       ivs_checked = 0;
       window_from = 0;
@@ -1324,7 +1329,18 @@ package osi_tb_pkg;
         if (m.swap_beat(e.beat)) begin
           osi_event near [$];
           near_tags(m, c, e.cycle, near);
-          if (near.size() > 1) begin
+          if (near.size() > 1 && tag_bursts) begin
+            // A burst of tags in IV order: the swap falls before any one of
+            // them or after the last.
+            for (int n = 1; n <= near.size(); n++) begin
+              osi_slice_model x = m.copy();
+              for (int j = 0; j < n; j++) begin
+                x.tag_arrive(c, near[j].tag_data);
+                x.consumed.push_back(near[j].tag_id);
+              end
+              extra.push_back(x);
+            end
+          end else if (near.size() > 1) begin
             osi_log::error($sformatf("slice %0d chan %0d: bench sent %0d tags near one swap", slice, c, near.size()));
           end else if (near.size() == 1) begin
             // Written before the swap, or taken with the swap or during its
@@ -1945,6 +1961,8 @@ package osi_tb_pkg;
   localparam int POLICY_LATE_ONCE = 7;
   localparam int POLICY_KEEP = 8;
   localparam int POLICY_STRAY = 9;
+  localparam int POLICY_TIMED = 10;
+  localparam int POLICY_RUSH = 11;
 
   localparam int DELAY_SPAN = 0;
   localparam int DELAY_MIN = 1;
@@ -1985,6 +2003,7 @@ package osi_tb_pkg;
     int directed_queued;
     bit offered_stray;
     int stray_taken [64][$];
+    int received [64];
 
     function new(int slice_index, bit [63:0] seed, osi_scoreboard scoreboard, osi_traffic source);
       slice = slice_index;
@@ -1997,6 +2016,7 @@ package osi_tb_pkg;
         policy[c] = POLICY_NORMAL;
         delay_mode[c] = DELAY_SPAN;
         delta[c] = 0;
+        received[c] = 0;
       end
       valid = 0;
       chan = '0;
@@ -2022,6 +2042,18 @@ package osi_tb_pkg;
           jobs[c][j].policy = POLICY_NORMAL;
           jobs[c][j].scheduled = 1;
           jobs[c][j].due = 0;
+        end
+      end
+    endfunction
+
+    // every held tag goes out at once, back to back, whatever swap is near
+    function void rush_held(int c);
+      foreach (jobs[c][j]) begin
+        if (jobs[c][j].policy == POLICY_HOLD) begin
+          jobs[c][j].policy = POLICY_DIRECTED;
+          jobs[c][j].scheduled = 1;
+          jobs[c][j].due = 0;
+          directed_queued++;
         end
       end
     endfunction
@@ -2056,6 +2088,7 @@ package osi_tb_pkg;
 
     function void iv_received(bit [5:0] c, int swaps);
       tag_job_t job;
+      received[c]++;
       if (policy[c] == POLICY_WITHHOLD) return;
       job = '0;
       job.data = rng.bits128();
@@ -2064,6 +2097,15 @@ package osi_tb_pkg;
       job.delta = delta[c];
       if (policy[c] == POLICY_DIRECTED) begin
         policy[c] = POLICY_NORMAL;
+        directed_queued++;
+      end
+      if (policy[c] == POLICY_TIMED) begin
+        job.policy = POLICY_DIRECTED;
+        directed_queued++;
+      end
+      if (policy[c] == POLICY_RUSH) begin
+        job.policy = POLICY_DIRECTED;
+        job.scheduled = 1;
         directed_queued++;
       end
       if (policy[c] == POLICY_HOLD) policy[c] = POLICY_NORMAL;

@@ -472,9 +472,11 @@ The first sizing came from the plan's estimate: about 5,200 scan flops at
 repair, give 4,300 um2 of cells. The five memories add 2,590 um2
 (33.25 x 46.8 for the template, 2 x 8.36 x 33.6 for the tag buffers and
 2 x 8.36 x 28.0 for state and nonce). At 54% the core is about 12,800 um2,
-or roughly 72 x 180 um. The outline is recomputed from the first synthesis
-and fixed at RTL freeze: the slice is 82.944 x 207.36 um and the top's die
-787.968 x 285.12 um.
+or roughly 72 x 180 um. The floorplan derives the outline from the
+synthesized cells, within an area of at most 17,300 um2. When the cells need
+more than that at 54%, the slice keeps the widest width on the placement grid
+within that area and takes a higher utilization, at most 57%. The slice is
+82.944 x 207.36 um and the top's die 787.968 x 285.12 um.
 
 - The template memory stands against the east edge, its pins (all on its
   west side) facing the crossbar. Its top edge is near 108 um, so that the two

@@ -43,6 +43,28 @@ set height [expr {ceil(($core_area / ($width - 2 * $core_margin_x) + 2 * $core_m
 puts [format "Outline: cells %.0f um2 + scan %.0f, with %.0f%% allowance %.0f; macros %.0f; core %.0f um2; %.3f x %.3f um" \
   $cell_area $scan_area [expr {100 * $tree_repair_allowance}] $planned_cells $macro_area $core_area $width $height]
 
+# Outline goal of the specification
+# Where the cells need more than the goal's area at the target utilization,
+# the slice takes the widest grid step within the goal and a higher
+# utilization, which must stay within the floorplan check's band.
+set limits_file [open signoff/osi_slice.limits.toml]
+set limits_text [read $limits_file]
+close $limits_file
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits_text -> outline_area_max]} {
+  error "no die_area_um2 goal in signoff/osi_slice.limits.toml"
+}
+while {$width * $height > $outline_area_max + 1e-6} {
+  set width [expr {$width - $grid_x}]
+  set height [expr {floor($outline_area_max / $width / $height_step + 1e-9) * $height_step}]
+}
+set planned_utilization [expr {($planned_cells + $macro_area) \
+  / (($width - 2 * $core_margin_x) * ($height - 2 * $core_margin_y)) + $tap_share}]
+puts [format "Outline within the %.0f um2 goal: %.3f x %.3f um, planned utilization %.1f%%" \
+  $outline_area_max $width $height [expr {100 * $planned_utilization}]]
+if {$planned_utilization > $utilization + 0.03} {
+  error "the cells need more than the outline goal at [expr {100 * ($utilization + 0.03)}]% utilization"
+}
+
 set core_right [expr {$width - $core_margin_x}]
 set core_top [expr {$height - $core_margin_y}]
 initialize_floorplan -die_area [list 0 0 $width $height] \

@@ -9,7 +9,10 @@ multiframe and key-switchover controller, the reset synchronizers and the
 ingress and egress spines around them. Signals are routed on M1 to M7. M8 and
 M9 carry power only, and the chip feeds them from bumps over the whole macro.
 The ports and registers are specified in the interface document
-(doc/interface.rst).
+(doc/interface.rst). Each slice is built with eight insertion lanes
+(``INSERT_LANES`` = 8, reported in ``CAPABILITY``), so a beat takes at most
+eight overhead and tag bytes, and the overhead profiles must be laid out for
+that (specification, "Insertion lanes").
 
 Hand-off views
 --------------

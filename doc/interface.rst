@@ -51,7 +51,11 @@ scan_out        out    40    shift     chain outputs
 
 A transfer on the IV and tag ports happens in a cycle in which valid and
 ready are both high. The valid side holds its fields until then. ``tag_ready``
-and ``iv_valid`` are low during a core reset.
+and ``iv_valid`` are low during a core reset. Outside a core reset
+``tag_ready`` is never low in two cycles in a row, so an offered tag waits at
+most one cycle. While tags are offered back to back, the top takes one every
+two cycles, the rate at which the slice writes them, after a first run of up
+to three in consecutive cycles while its two-entry tag register slice fills.
 
 The register port is a four-phase handshake: ``reg_req`` rises with the fields
 stable, ``reg_ack`` rises when the access is done, ``reg_req`` falls and then
@@ -86,10 +90,17 @@ ks_done         out    1     one-cycle pulse: the pending switchover was applied
 The slice registers ``core_rst_n`` before its units use it. Its outputs are
 therefore low from the second edge at which ``core_rst_n`` is sampled low.
 The inputs at the first edge at which it is sampled high are still ignored,
-and the first taken are those at the second edge.
+and the first taken are those at the second edge. ``tag_ready`` rises at
+that second edge, so the first tag taken is the one offered at the third.
+Outside a reset ``tag_ready`` is low only in the cycle after each cycle in
+which a tag is taken.
+
+With an empty IV queue, ``iv_valid`` rises at the third edge after the edge
+that takes the multiframe's first beat at the slice's pins.
 
 The top sends a new ``cfg_req`` only after the ``cfg_ack`` of the previous
-one. ``ks_*`` hold while ``ks_valid`` is high, and ``ks_valid`` falls in the
+one. A register write takes effect at the edge at which its ``cfg_ack``
+rises. ``ks_*`` hold while ``ks_valid`` is high, and ``ks_valid`` falls in the
 cycle after ``ks_done`` and stays low for at least two cycles. A request that
 replaces a pending one drops ``ks_valid`` for one cycle and raises it with the
 new fields. The slice applies a switchover once for each rise of
@@ -127,7 +138,8 @@ applied. The request is taken only if a nonce register has been written since
 the last application or the last core reset; otherwise it is ignored, so that
 no nonce is applied twice. Software therefore writes a nonce before every
 request, also when several channels of a slice are switched in turn. A request
-dropped so leaves the channel and association fields at its own values. With [17] set (and [16] clear) it cancels a pending switchover. The
+dropped so leaves the channel and association fields unchanged. With [17]
+set (and [16] clear) it cancels a pending switchover. The
 channel and association fields are written only with [16] set. While a
 switchover is pending, writes to ``KS_NONCE_LO`` and ``KS_NONCE_HI`` are
 ignored. Applied is set when the slice applies the switchover. A cancel or a
@@ -161,8 +173,8 @@ offset           name             type   fields
 0x0C0+4p         AN_BYTE          RW     [4:0] template byte index, [7] enable
 0x100+4w         TEMPLATE_STAGE   RW     template bytes 4w to 4w+3, byte 4w in
                                          [7:0]
-0x120            TEMPLATE_COMMIT  WO     [5:0] channel; acknowledged once the
-                                         row is written
+0x120            TEMPLATE_COMMIT  WO     [5:0] channel, acknowledged once the
+                                         row is written. Reads 0.
 0x400+4c         CHANNEL          RW/RO  RW: [0] enable, [2:1] profile.
                                          RO: [8] running, [9] keyed,
                                          [10] exhausted, [11] placing buffer,

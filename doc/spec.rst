@@ -43,8 +43,8 @@ The lowest position that can carry overhead is 0, and the highest is 129.
 Justification
 ~~~~~~~~~~~~~
 
-``in_just`` is read on SOF beats only, and sets the offset for the whole
-frame:
+``in_just`` is read on every SOF beat, whether the channel runs or not, and
+sets the offset for the whole frame:
 
 ====  ==========================================================
 code  meaning
@@ -52,8 +52,8 @@ code  meaning
 0     offset 0
 1     offset +1 byte
 2     offset +2 bytes
-3     reserved: the channel keeps the previous frame's offset, and
-      the reserved-justification counter counts one
+3     reserved: the channel keeps its previous offset, and
+      ``JUST_RESERVED`` counts one
 ====  ==========================================================
 
 The offset of a channel is 0 after a core reset.
@@ -96,20 +96,22 @@ Positions that are not inserted keep their payload byte. Tag byte 0 is
 ``tag_data[127:120]`` and byte 15 is ``tag_data[7:0]``. When the channel has
 no valid tag for the multiframe, every tag byte is 0x00.
 
-For example, profile 0 with overhead-mask bits 8 to 15 and tag-mask bits 16
-to 19, at *F* = 4 and offset 1, writes template bytes 0 to 7 at positions 9
-to 16 of the SOF beat and tag bytes ``4f`` to ``4f+3`` at positions 17 to 20.
+For example, profile 0 with overhead-mask bits 8 to 15 and tag-mask bits 40
+to 43, at *F* = 4 and offset 1, writes template bytes 0 to 7 at positions 9
+to 16 of the SOF beat and tag bytes ``4f`` to ``4f+3`` at positions 41 to 44
+of the second beat.
 
 Insertion lanes
 ~~~~~~~~~~~~~~~
 
 A beat can take at most *N* inserted bytes, where *N* is the number of
-insertion lanes (``INSERT_LANES``, reported in the capability register). When
-a beat has more inserted positions than *N*, the *N* lowest positions are
-inserted, the rest keep their payload, and the lane-overflow counter counts
-one for the beat. Nothing stalls, so the slice takes and gives one beat per
-cycle in every case. The template and tag byte indices above count mask bits,
-not inserted bytes, so a dropped byte does not move the others.
+insertion lanes (``INSERT_LANES``, reported in the capability register). The
+slices are built with *N* = 8. When a beat has more inserted positions than
+*N*, the *N* lowest positions are inserted, the rest keep their payload, and
+the lane-overflow counter counts one for the beat. Nothing stalls, so the
+slice takes and gives one beat per cycle in every case. The template and tag
+byte indices above count mask bits, not inserted bytes, so a dropped byte does
+not move the others.
 
 Beats that pass unchanged
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,8 +138,13 @@ application at a multiframe start wins, and the channel is left not keyed.
 The multiframe has *F* frames, set by ``MF_CONFIG`` at the top for all
 slices: 4, 8 or 16 (code 3 acts as 16). At each SOF of a running channel the
 frame within the multiframe advances; when the frame was *F - 1* or more, it
-returns to 0 and a new multiframe starts. A change of *F* therefore takes
-effect at each channel's next SOF.
+returns to 0 and a new multiframe starts. Every overhead beat of a running
+channel takes *F* afresh from the slice's ``mf_frames`` input, as sampled at
+the edge at which the beat enters the channel state stage. The SOF beat uses
+it for the wrap, every overhead beat for its tag fragment (*L* and *w*), and
+beat 4 for the swap. The tags of a channel that runs across a change of *F*
+are therefore not kept in their multiframes, and software that needs them
+changes *F* while the channels are disabled.
 
 Each channel has a 48-bit extended multiframe counter, stored with the frame
 number in the channel state memory. The counter counts multiframes: it is 0
@@ -237,12 +244,11 @@ of the two cycles after taking it    also counts it missing
 
 A tag is taken in the cycle in which ``tag_valid`` and ``tag_ready`` are both
 high, and its two words are written in the next two cycles. A tag taken in the
-cycle of its channel's swap counts as arriving after the swap: the swap's
-change to *stale* applies to it. So a tag that misses its deadline is thrown
-away when it arrives, and the
-tags after it land in their own multiframes. A multiframe whose tag was
-missing places 0x00 tag bytes. Tags of a channel's earlier run, between a
-disable and a new enable, are thrown away in the same way.
+cycle of its channel's swap or disable counts as arriving after it. So a tag
+that misses its deadline is thrown away when it arrives, and the tags after it
+land in their own multiframes. A multiframe whose tag was missing places 0x00
+tag bytes. Tags of a channel's earlier run, between a disable and a new
+enable, are thrown away in the same way.
 
 A tag takes two cycles to write (two 64-bit words), so the tag port takes at
 most one tag every two cycles.
@@ -263,11 +269,14 @@ controller: channel, association number (one bit) and 64-bit nonce. The
 slice applies it at the channel's next multiframe start, or at once if the
 channel is disabled. Applying it writes the nonce memory, sets the
 channel's association number and keyed flag, clears its exhausted flag, and
-starts its counter at 0. At a multiframe start the IV of that multiframe
-already carries the new nonce and association number, and so do the frame's
-association bytes. Software can cancel a pending switchover; a cancel that
-meets the application in the same cycle is too late, and the status shows the
-switchover applied. A new request replaces a pending one.
+starts its counter at 0. On a disabled channel the application leaves the
+state memory alone, so ``COUNTER_LO`` and ``COUNTER_HI`` show the last run's
+values until the channel starts, and the counter then starts at 0. At a
+multiframe start the IV of that multiframe already carries the new nonce and
+association number, and so do the frame's association bytes. Software can
+cancel a pending switchover; a cancel that meets the application in the same
+cycle is too late, and the status shows the switchover applied. A new request
+replaces a pending one.
 
 Template update
 ---------------

@@ -68,6 +68,7 @@ d698cf5):
 | detailed routing, DRC, LVS | clean | slice 0 violations, DRC passed on 38 sampled windows, LVS clean; top 0 router violations, DRC passed on 459 sampled windows, LVS clean | runs/23 |
 | static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.467% VDD, 0.416% VSS; top 1.01% VDD, 0.96% VSS; 1.48% in all | runs/23 |
 | power, virus workload at TT | estimate 30 mW per slice | slice 50.65 mW; top 430.9 mW with the eight slices | runs/23 |
+| insertion lanes | 16 planned, 8 to 32 accepted | 8, the bottom of the range, nearest the cell estimate (`INSERT_LANES`, reported in CAPABILITY) | runs/01 |
 | throughput | one beat per cycle per slice | 1000 per mille | runs/23 |
 | latency, ingress to egress | at most 12 cycles | 10 cycles | runs/23 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/23 |

@@ -23,15 +23,15 @@ osi_slice,bench_latency_cycles,10
 osi_slice,bench_throughput_permille,1000
 osi_slice,bench_virus_end_ns,42623
 osi_slice,bench_virus_start_ns,40741
-osi_slice,cell_area_um2,6478.65
-osi_slice,core_area_um2,16754.2
-osi_slice,die_area_um2,17020.1
+osi_slice,cell_area_um2,6875.59
+osi_slice,core_area_um2,16931.5
+osi_slice,die_area_um2,17199.3
 osi_slice,excepted_endpoints,0
 osi_slice,exceptions,3
-osi_slice,hold_slack_ns,0.007446
+osi_slice,hold_slack_ns,0.005078
 osi_slice,period_ns,0.941
-osi_slice,power_mw,50.6497
-osi_slice,setup_slack_ns,0.024198
-osi_slice,synth_cells,37390
-osi_slice,timed_endpoints,27054
-osi_slice,wire_length_um,384565
+osi_slice,power_mw,51.5984
+osi_slice,setup_slack_ns,0.014292
+osi_slice,synth_cells,39779
+osi_slice,timed_endpoints,27522
+osi_slice,wire_length_um,417681

@@ -184,9 +184,12 @@ Each run is one entry of the bench's plusargs in design.json.
        slice 0 are walked through the counts: owed up to 15 and held there,
        stale to 14 by missing tags and to 15 by a disable, a stale tag
        decided in the cycle of a swap, the held tags returned as late,
-       written and duplicate, and tags placed at offsets 0, 1 and 2. To reach
-       the stop, the engine model holds 17 IVs of each channel, more than
-       the seven that the specification allows it. ``+corrupt=walk``
+       written and duplicate, and tags placed at offsets 0, 1 and 2. Every
+       channel also gets back one tag that missed its deadline by one swap,
+       while stale is still 1 and with no disable before it, and that tag
+       must count late. To reach the stop, the engine model holds 17 IVs of
+       each channel, more than the seven that the specification allows it.
+       ``+corrupt=walk``
        damages the walk's own check. Last, after another core reset, every
        channel of every slice gets two tags that answer no IV, three cycles
        apart, and each slice's duplicate counter must read 128.
@@ -212,8 +215,8 @@ Each run is one entry of the bench's plusargs in design.json.
      - Tags; Counter blocks; Key switchover
      - R2
 
-The counts run is the longest, with 46,768 core cycles and 8.6 s of
-processor time in the top's latest bench check.
+The counts run takes 46,699 core cycles, about as many as the workload,
+and 6.6 s of processor time in the top's latest bench check.
 
 The protocol models (doc/protocol_models.rst, section "Test cases for the
 bench") give eight cases. Cases 1, 2, 3, 5, 6 and 7 are in ``protocol``, case
@@ -339,10 +342,12 @@ frame *f* places tag bytes 4 *f* and 4 *f* + 1.
 
 The warm-up and the keys make the run longer. It takes 46,709 core cycles
 (217,248 with ``+slow_registers=1``). In the top's latest bench check it
-took 11.1 s of processor time, and the twelve runs took 39.6 s, just under
-the 40 s that the check aims at. The slice's bench check was last run
-before the counts run grew, and there the run took 12.3 s and the twelve
-runs 46.7 s. Other jobs shared the machine during these checks.
+took 7.2 s of processor time, and the twelve runs took 30.6 s, under the
+40 s that the check aims at. The check before it gave 11.1 s and 39.6 s
+for the same workload, so the figures move with the load on the machine.
+The slice's bench check was last run before the counts run grew, and there
+the run took 12.3 s and the twelve runs 46.7 s. Other jobs shared the
+machine during these checks.
 
 What is not reached
 -------------------
@@ -536,3 +541,50 @@ mutant  change                                            before    caught by
 100     slice 1 spine, ``ks_valid`` held low one cycle    survived  ``protocol``
         too few after ``ks_done``
 ======  ================================================  ========  ============
+
+Stale count in the swap's compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's mutant run, which puts a mutant in all eight slices, later left
+one survivor: bit 0 of channel 16's stale count inverted where the beat's
+counts are selected for the swap's compare (mutant 13). With one tag missing
+and nothing stale, the swap then sees the missing tag as not owed and leaves
+stale at 0, so the late tag is taken as the next multiframe's and placed. A
+wrong stale count shows only when a late tag of the channel comes back with
+no disable in between, because a disable sets stale to owed. In the walk the
+even channels were disabled before their held tags came back. The odd
+channels, whose held tags come back with no disable, show such a mutant as
+one late tag too few.
+
+The walk now sends the first tag of every even channel 32 cycles after the
+channel's second swap, while that tag is the one stale tag, and in the
+walk's last three multiframes the first tag of every odd channel misses its
+deadline and comes back late, which checks the odd channels a second time.
+Each of these must count late, and the even channels' tag must not be
+placed. With the mutant, channel 16 of slice 0 places that tag in lane 23
+of its next multiframe, and ``TAG_MISSING`` and ``TAG_LATE`` read one
+short. The even channels now hold 16 tags, like the odd ones, so owed still
+stops at 15 on every channel. The run keeps its length, 46,699 core cycles
+against 46,768, since the walk's first wait now counts from the start of its
+traffic.
+
+The same inversion of each bit of the stale and owed counts in that select,
+on channels 0, 5, 16, 17, 40 and 63 of every slice, gives these results in
+the counts run.
+
+========================  ==================  ================
+inverted bit              channels            counts run
+========================  ==================  ================
+stale, bits 0 to 3        all six             fails
+owed, bits 1 to 3         all six             fails
+owed, bit 0               5, 17 and 63        fails
+owed, bit 0               0, 16 and 40        passes
+========================  ==================  ================
+
+Bit 0 of the owed count on an even channel is still not caught, and channel
+16 passes the other eleven runs as well. It first changes the compare with
+three tags owed and one stale, at the second swap in a row without a tag,
+and then leaves stale one short. Two late tags would have to come back after
+that swap with no disable, and the walk's even channels get only one. The
+test also covers slice 0 alone, so in the top's mutant run, which puts a
+mutant in one slice, a mutant of this class in another slice can survive.

@@ -2114,19 +2114,22 @@ module chondrite_osi_tb;
   // Seventeen multiframes pass with the engine holding every tag, so owed
   // climbs to 15 and stops there, and stale follows one behind with each
   // missing tag. The engine holds more IVs than its limit of seven on
-  // purpose, since no compliant engine takes the counts to their stop. On
-  // the odd channels one tag comes back in the meantime, as a stale tag
-  // decided in the cycle of a swap. The even channels are then disabled
-  // with 15 tags owed, and the held tags come back with no beats running:
-  // the stale ones count late, one tag of each odd channel is written, and
-  // the rest are duplicates. The odd channels are disabled after that, and
-  // every channel is keyed and enabled again for three multiframes with
-  // timely tags, which place a tag byte in lane 23 of each overhead beat at
-  // offsets 0, 1 and 2.
+  // purpose, since no compliant engine takes the counts to their stop. One
+  // tag of each channel comes back in the meantime: on the even channels
+  // just after the second swap, with one tag stale, and on the odd channels
+  // as a stale tag decided in the cycle of a swap. The even channels are
+  // then disabled with 15 tags owed, and the held tags come back with no
+  // beats running: the stale ones count late, one tag of each odd channel
+  // is written, and the rest are duplicates. The odd channels are disabled
+  // after that, and every channel is keyed and enabled again for three
+  // multiframes. The even channels' tags are timely and place a tag byte in
+  // lane 23 of each overhead beat at offsets 0, 1 and 2, and the odd
+  // channels' first tag misses its deadline and comes back late.
   task automatic walk_counts();
     bit [127:0] oh;
     bit [127:0] tag;
     int base [CHANNELS];
+    int traffic_start;
     osi_slice_model m;
     core_reset(18, 0.33);
     wait_cycles(6);
@@ -2158,12 +2161,20 @@ module chondrite_osi_tb;
     m = board[0].model();
     for (int c = 0; c < CHANNELS; c++) base[c] = m.swaps[c];
 
-    // Seventeen multiframe starts. The odd channels' tag at the fifth swap is
-    // sent two cycles after the swap beat, which puts its decision in the
-    // swap's cycle, and stale stays at 3. The even channels skip it, because
-    // their disable below sets stale again and would hide a wrong count.
+    // Seventeen multiframe starts. The even channels' first tag is sent 32
+    // cycles after the second swap, half way to the next start, and must
+    // count late, since a stale count that is wrong there would take it as
+    // current and place it. Their disable below sets stale again, so the
+    // count is tested while it is still small. The odd channels' tag at the
+    // fifth swap is sent two cycles after the swap beat, which puts its
+    // decision in the swap's cycle, and stale stays at 3.
     traffic_on(0);
-    wait_cycles(CHANNELS * 50 + LOOKAHEAD);
+    traffic_start = cycle;
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      while (engine[0].jobs[c].size() == 0 && cycle < max_cycles) wait_cycles(1);
+      engine[0].time_held(c, base[c] + 2, 32);
+    end
+    wait_cycles(traffic_start + CHANNELS * 50 + LOOKAHEAD - cycle);
     for (int c = 1; c < CHANNELS; c += 2) engine[0].time_held(c, base[c] + 5, 2);
     wait_cycles(CHANNELS * 280);
     wait_quiet();
@@ -2171,9 +2182,9 @@ module chondrite_osi_tb;
     m = board[0].model();
     for (int c = 0; c < CHANNELS; c++) begin
       int held = engine[0].jobs[c].size();
-      if (held != 17 - c % 2 || m.owed[c] != 15 || m.stale[c] != 14 || corrupt_now("walk")) begin
-        osi_log::error($sformatf("walk: channel %0d holds %0d tags with owed %0d and stale %0d, expected %0d, 15 and 14",
-                                 c, held, m.owed[c], m.stale[c], 17 - c % 2));
+      if (held != 16 || m.owed[c] != 15 || m.stale[c] != 14 || corrupt_now("walk")) begin
+        osi_log::error($sformatf("walk: channel %0d holds %0d tags with owed %0d and stale %0d, expected 16, 15 and 14",
+                                 c, held, m.owed[c], m.stale[c]));
       end
     end
     read_counters(0);
@@ -2201,8 +2212,9 @@ module chondrite_osi_tb;
       key_enable(c, 1'(c % 4 == 1));
     end
 
-    // timely tags, placed from the third multiframe on
-    for (int c = 0; c < CHANNELS; c++) engine[0].policy[c] = POLICY_NORMAL;
+    // timely tags, placed from the third multiframe on, and a late first
+    // tag on the odd channels
+    for (int c = 0; c < CHANNELS; c++) engine[0].policy[c] = c % 2 ? POLICY_LATE_ONCE : POLICY_NORMAL;
     traffic_on(0);
     wait_cycles(CHANNELS * 52 + LOOKAHEAD);
     traffic_off();

@@ -344,8 +344,7 @@ two levels share it, because their drops add.
 The figures are static drops at TT (0.70 V) at the power of the workload run
 described below. Drop ahead of the bump pads (package, bumps and the chip's
 own distribution) is not part of them and must be budgeted by the chip.
-Measured at the virus power: slice 0.467% VDD and 0.416% VSS (runs/20 and
-runs/23), top 1.011% VDD and 0.963% VSS (runs/23, signoff's recorded run),
+Measured at the virus power: slice 0.498% VDD and 0.466% VSS (runs/24), top 1.011% VDD and 0.963% VSS (runs/23, signoff's recorded run),
 1.48% in all against 2.4%.
 
 The macro's grid ends in M9 as eight fingers of 2 um, 1 um apart, centred
@@ -369,7 +368,7 @@ divided by 75 (for example, 500 mW at 0.70 V draws 0.71 A, or 9.5 mA a site).
 ====================================  ==========================================
 power at the virus load (TT)          figure
 ====================================  ==========================================
-slice (``osi_slice``)                 50.65 mW (signoff's power check, runs/20)
+slice (``osi_slice``)                 51.60 mW (signoff's power check, runs/24)
 top, slices included                  430.9 mW (signoff's power check, runs/23)
 current per VDD site                  0.616 A over 75 sites, 8.2 mA a site
 ====================================  ==========================================
@@ -408,7 +407,7 @@ location and stay inside one clock domain.
    * - slice *k*, chains *j* = 0 to 3
      - ``scan_in[4k+j]``, ``scan_out[4k+j]``
      - ``core_clk``
-     - 1963, 1963, 1963 and 1961 on the routed closure slice (runs/15)
+     - 1995, 1995, 1995 and 1993 on the final slice (runs/24)
    * - top, 8 chains
      - ``scan_in[39:32]``, ``scan_out[39:32]``
      - ``core_clk`` or ``reg_clk``, shared out by flop count

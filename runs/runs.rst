@@ -527,3 +527,14 @@ the numbered files in this folder.
      - 0 judged violations on 459 windows (551,051 markers in rules that signoff does not judge)
      - 45,619 with 6,802 hold buffers, 880 ECO delay cells, 227 ECO buffers
      - 7,618.7 cells
+   * - owed and stale counts to 15, outline within its goal (24)
+     - osi_slice
+     - RTL of aca8e4e, flow of 583b009, from synthesis
+     - signoff, SIGNOFF PASS (28 passed), recorded
+     - +14.3
+     - 0
+     - +5.1 (FF, signoff)
+     - 0
+     - 0 judged violations on 38 windows
+     - 46,335 (1,718 hold buffers, 1,046 ECO delay cells, 176 ECO buffers)
+     - 6,941.0 cells

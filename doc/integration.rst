@@ -344,8 +344,9 @@ two levels share it, because their drops add.
 The figures are static drops at TT (0.70 V) at the power of the workload run
 described below. Drop ahead of the bump pads (package, bumps and the chip's
 own distribution) is not part of them and must be budgeted by the chip.
-Measured at the virus power: slice 0.498% VDD and 0.466% VSS (runs/24), top 1.011% VDD and 0.963% VSS (runs/23, signoff's recorded run),
-1.48% in all against 2.4%.
+Measured at the virus power: slice 0.498% VDD and 0.466% VSS (runs/24),
+top 1.011% VDD and 0.963% VSS (runs/23, signoff's recorded run, on the
+slices of that run), 1.51% in all against 2.4%.
 
 The macro's grid ends in M9 as eight fingers of 2 um, 1 um apart, centred
 under each bump column, with VDD and VSS columns alternating every 25 um (M9

@@ -19,67 +19,56 @@ buffered spine up every channel to the slice pins and the north band.
 
 ## Status
 
-Release 1.1 (below) is the current state. The slice gives **SIGNOFF
-PASS** in its recorded and release runs, the top in its recorded run, and
-every own check passes on both final layouts; signoff/pending is empty.
-The top's release run on this layout started after its recorded run and
-had not ended at this commit: until it gives SIGNOFF PASS, the top's
-release 1.1 is open.
+The RTL of aca8e4e (owed and stale tag counts to 15) is laid out at both
+levels in runs/24, from synthesis, with the flow of 583b009.
+
+- Slice (`osi_slice`): **SIGNOFF PASS** in its recorded run; setup
+  +14.3 ps, hold +5.1 ps at FF, 51.6 mW, IR 0.50% VDD.
+- Top (`chondrite_osi`): laid out on the new slice views through detailed
+  routing (0 violations) in runs/24, but not finished or signed off; its
+  signed-off figures are still those of runs/23, on the three-bit counts.
+- Open: the top on the new slice (ECO, finishing, signoff and own
+  checks); release of both levels on these layouts; the items carried from
+  runs/23 (runs/24, "Left open").
+- CI (`.ci/run`, which calls `make ci`) passed at fc71071 in 1,439 s, in a
+  fresh clone with an empty HOME, beside the top's flow, over its aim of
+  20 minutes.
+
 The history of every round is in runs/ (runs/runs.rst and the numbered
-records); the figures below come from runs/23 unless the table names
-another run.
+records).
 
-- Slice (`osi_slice`): the layout of runs/20, rebuilt from empty in runs/23
-  to the same figures; setup +24.2 ps, hold +7.4 ps, 50.65 mW,
-  IR 0.467% VDD.
-- Top (`chondrite_osi`): rebuilt from synthesis on the slice's new views
-  (runs/23); setup +24.0 ps at SS, hold +0.8 ps at FF (func and shift),
-  port-register skew 31.5 ps, register clock-pin slew 38.2 ps at TT,
-  IR 1.01% VDD and 0.96% VSS, 430.9 mW; flat timing: insertion 496.2 ps
-  and skew 86.4 ps at SS, hold +3.1 ps at FF.
-- Slice pins are judged at the top: the slice's views carry each input's
-  transition limit and each output's load limit, and signoff's electrical
-  check at the top reads them (doc/integration.rst, "Slice pins").
-- Open: the top's release run (above); hold at FF is thin on the top
-  (+0.8 ps in signoff); the slice clock inputs are 16.8 ps apart at SS,
-  against the plan's 15 ps (skew across the hierarchy 86.4 ps, limit
-  100 ps); the plan's port drive and load (BUFx2, 4 fF) are not met at
-  the top for most slice pins, which the views' limits bound and flat
-  timing times (runs/23, "Left open").
-- CI (`.ci/run`, which calls `make ci`) passed at 03fef52 in 811 s, in a
-  fresh worktree with an empty HOME, beside a flow run.
-
-Figures and the runs that made them (runs/23: both levels rebuilt with the
-flow of 03fef52; the slice's signoff runs and the top's recorded run, and
-the own checks, on those final layouts; the top's figures are recorded at
-d698cf5):
+Figures and the runs that made them. The slice's come from runs/24 (RTL
+aca8e4e, flow 583b009, recorded at dc79d4e). The top's come from runs/23,
+the last top that was signed off, which holds the three-bit counts (RTL
+98fd016, flow 03fef52, recorded at d698cf5), until the top on the new
+slice is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice +24.2 ps; top +24.0 ps; flat +24.0 ps at SS | runs/23 |
-| hold, SS, TT and FF | slack >= 0 | slice +7.4 ps (worst corner); top +0.8 ps (func and shift, FF); flat +27.2 ps at SS, +3.1 ps at FF | runs/23 |
+| setup, SS 0.63 V 100 C, 5% OCV, 941 ps | slack >= 0 | slice +14.3 ps; top +24.0 ps, flat +24.0 ps at SS (runs/23) | runs/24, runs/23 |
+| hold, SS, TT and FF | slack >= 0 | slice +5.1 ps (FF); top +0.8 ps (func and shift, FF), flat +27.2 ps at SS, +3.1 ps at FF (runs/23) | runs/24, runs/23 |
 | insertion delay across levels | at most 600 ps | 496.2, 398.6, 350.9 ps at SS, TT, FF | `make check-flat`, runs/23 |
 | skew across levels | within 100 ps | 86.4, 75.8, 77.5 ps at SS, TT, FF | `make check-flat`, runs/23 |
-| slice tree, pin to sinks at SS | at most 250 ps, spread 60 ps | latest 228.5 ps, spread 58.0 ps at the tree stage; the final slice's flops spread over 41.8 ps | runs/13, runs/21 |
+| slice tree, pin to sinks at SS | at most 250 ps, spread 60 ps | latest 241.4 ps, spread 68.6 ps at the tree stage (the flow's report); not yet measured flat on the final slice | runs/24 |
 | top trunk to the slice pins | at most 300 ps, within 15 ps | at most 290.9 ps at SS; 16.8, 11.6, 13.3 ps apart at SS, TT, FF (the plan's 15 ps missed at SS) | `make check-flat`, runs/23 |
-| clock slew | 60 ps at TT | slice 46.5 ps; top 38.2 ps at the register clock pins | runs/23 |
-| port-register skew | signoff's 47.05 ps of the mean | slice 14.8 ps; top 31.5, 30.5, 31.2 ps at SS, TT, FF | runs/20, runs/23 |
+| clock slew | 60 ps at TT | slice 49.0 ps; top 38.2 ps (runs/23) at the register clock pins | runs/24, runs/23 |
+| port-register skew | signoff's 47.05 ps of the mean | slice 20.6 ps; top 31.5, 30.5, 31.2 ps at SS, TT, FF (runs/23) | runs/24, runs/23 |
 | slice pins at the top | within the views' limits | worst input 245.8 ps (limit 319.5), least margin 57.9 ps; worst output load 30.3 fF (limit 92.16) | `make chondrite_osi-reports`, runs/23 |
-| detailed routing, DRC, LVS | clean | slice 0 violations, DRC passed on 38 sampled windows, LVS clean; top 0 router violations, DRC passed on 459 sampled windows, LVS clean | runs/23 |
-| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.467% VDD, 0.416% VSS; top 1.01% VDD, 0.96% VSS; 1.48% in all | runs/23 |
-| power, virus workload at TT | estimate 30 mW per slice | slice 50.65 mW; top 430.9 mW with the eight slices | runs/23 |
+| detailed routing, DRC, LVS | clean | slice 0 violations, DRC passed on 38 sampled windows, LVS clean; top 0 router violations, DRC passed on 459 sampled windows, LVS clean (runs/23) | runs/24, runs/23 |
+| static IR drop at virus power | 0.7% slice, 1.7% top, 2.4% in all | slice 0.498% VDD, 0.466% VSS; top 1.01% VDD, 0.96% VSS (runs/23); 1.51% in all | runs/24, runs/23 |
+| power, virus workload at TT | estimate 30 mW per slice | slice 51.60 mW; top 430.9 mW with the eight slices of runs/23 | runs/24, runs/23 |
 | insertion lanes | 16 planned, 8 to 32 accepted | 8, the bottom of the range, nearest the cell estimate (`INSERT_LANES`, reported in CAPABILITY) | runs/01 |
-| throughput | one beat per cycle per slice | 1000 per mille | runs/23 |
-| latency, ingress to egress | at most 12 cycles | 10 cycles | runs/23 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/23 |
-| line and branch coverage | 90% | slice 99.6%, 99.4%; top 99.7%, 99.6% | runs/23 |
-| slice cells | about 24,000 (ceiling 48,000) | 37,390 synthesized; 42,963 placed with ties, hold and ECO cells (1,071 ECO delay cells, 150 ECO buffers) | runs/18, runs/23 |
+| throughput | one beat per cycle per slice | 1000 per mille | runs/24 |
+| latency, ingress to egress | at most 12 cycles | 10 cycles | runs/24 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 (CI at fc71071, with the bench of 7f364be); slice 30 of 30, 20 of 20 (`signoff run --only mutants` with the bench of 7f364be; the recorded run, with the bench of aca8e4e, caught 29 of 30) | runs/24 |
+| line and branch coverage | 90% | slice 99.6%, 99.4%; top 99.7%, 99.6% | runs/24 |
+| slice cells | about 24,000 (ceiling 48,000) | 39,779 synthesized; 46,335 placed with ties, hold and ECO cells (1,046 ECO delay cells, 176 ECO buffers) | runs/24 |
 | top cells, own logic | about 15,000 (ceiling 30,000 synthesized) | 24,817 synthesized; 45,619 at the end with 6,802 hold buffers, 880 ECO delay cells and 227 ECO buffers | runs/23 |
-| slice outline | 2.5 : 1 at 54%, at most 17,300 um2 | 82.944 x 205.2 um (17,020 um2), 54.5%, aspect 2.47 | runs/18, `make check-utilization` |
-| SLVT share | at most 25% | slice 7.4%, top 6.0% | `make check-slvt`, runs/23 |
-| scan chains | every chain shifts | slice 4 chains, 7,850 flops; top 40 chains, 73,203 flops | `make check-scan-LEVEL`, runs/23 |
-| control outputs after reset | never unknown | both levels pass | `make check-reset-LEVEL`, runs/23 |
-| power virus toggle rate | | slice 0.140, top 0.147 per bit and cycle (RTL) | `make LEVEL-virus`, doc/testplan.rst |
+| slice outline | 2.5 : 1 at 54%, at most 17,300 um2 | 82.944 x 207.36 um (17,199 um2), 56.3% (the cells need more than 17,300 um2 at 54%), aspect 2.50 | runs/24, `make check-utilization` |
+| SLVT share | at most 25% | slice 10.8%; top 6.0% (runs/23) | `make check-slvt`, runs/24, runs/23 |
+| scan chains | every chain shifts | slice 4 chains, 7,978 flops; top 40 chains, 73,203 flops (runs/23) | `make check-scan-LEVEL`, runs/24, runs/23 |
+| control outputs after reset | never unknown | slice passes; top passes (runs/23) | `make check-reset-LEVEL`, runs/24, runs/23 |
+| power virus toggle rate | | slice 0.136, top 0.144 per bit and cycle (RTL of aca8e4e) | `make LEVEL-virus`, runs/24 |
 
 ## Release
 
@@ -93,7 +82,8 @@ build folder).
 |---|---|---|---|---|---|
 | 1.0 | slice 2acf2dd; top: routed database of 18f6e98, ECO, Vt and finishing stages of 2291e62; RTL 98fd016 | slice 380980e, top cd76abc (release noted at a60a4e7) | `--release` SIGNOFF PASS, 29 passed | `--release` SIGNOFF PASS, 30 passed | runs/20, runs/21 |
 | after 1.0 | top: ECO of e70e1a4 (scan output buffers) on the routed database of 18f6e98 | a081490 | as 1.0 | `--record` SIGNOFF PASS, 29 passed; never released | runs/22 |
-| 1.1 | both levels from RTL with the flow of 03fef52 (RTL 98fd016) | slice 380980e (runs/23 recorded the same figures); top d698cf5 | `--record` SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | `--record` SIGNOFF PASS, 29 passed; `--release` not ended at this commit | runs/23 |
+| 1.1 | both levels from RTL with the flow of 03fef52 (RTL 98fd016) | slice 380980e (runs/23 recorded the same figures); top d698cf5 | `--record` SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | `--record` SIGNOFF PASS, 29 passed; `--release` started at f54b312 and its verdict was never recorded, so the top's 1.1 is not released | runs/23 |
+| after 1.1 | both levels from RTL with the flow of 583b009 (RTL aca8e4e: owed and stale counts to 15) | slice dc79d4e; top not recorded | `--record` SIGNOFF PASS, 28 passed; never released | not run | runs/24 |
 
 In each release run, not applicable: frozen (no ECO configuration),
 antenna (the kit has no antenna rules), rebuilt, faults, and at the slice
@@ -133,13 +123,14 @@ must fail on.
 
 `make signoff` from an empty build folder takes most of a working day. In
 runs/23, on 15 cores and 47 GB (THREADS 8, DROUTE_THREADS 13): the slice's
-flow 60 min (clock tree 5, hold 20, detailed route 14, ECO 15 min) and its
-views 2 min; the top's flow 118 min (grid 5, placement 4, detailed route
-50, ECO 47 min; route and ECO ran beside the slice's signoff runs);
-signoff of the slice 25 min; signoff of the top about 110 min; the own
-checks 46 min (beside the top's signoff). That is about six hours in all. A top signoff
-run needs about 24 GB, so two of them do not fit beside each other on this
-machine.
+flow 60 min and its views 2 min; the top's flow 118 min (detailed route 50,
+ECO 47 min); signoff of the slice 25 min; signoff of the top about
+110 min; the own checks 46 min (beside the top's signoff); about six hours
+in all. In runs/24, on the RTL of aca8e4e, the slice's flow took 136 min
+(tree 15, hold 36, detailed route 30, ECO 40 min, beside a CI run) and its
+signoff 42 min, so a run from empty now takes more than seven hours. A top
+signoff run needs about 24 GB, so two of them do not fit beside each other
+on this machine.
 
 ## Contents
 

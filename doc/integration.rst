@@ -96,7 +96,7 @@ lie between x = 41.472 + 93.312 *k* and that plus 82.944 um.
      - below slice *k*, across its width, on M3 and M5
    * - ``core_clk``
      - south
-     - x about 373 um, under slice 3 among its ``in_*`` pins
+     - x = 362.892 um (M5), under slice 3 among its ``in_*`` pins
    * - ``iv_valid``, ``iv_chan``, ``iv_assoc``, ``iv_ready``, ``iv_data``
      - north
      - above the west part of slice *k*
@@ -119,15 +119,16 @@ them.
 Clock
 -----
 
-``core_clk`` enters on the south edge at x about 373 um, at the balance point
-of the eight slices' clock pins. Its root buffer stands in the south band at
-the port, and an H-tree of three binary levels in the band, with equal wire
-and equal stages to every leaf, ends at the foot of each slice's west
-channel. From there a buffered spine climbs the channel. One stage drives
-the slice's ``core_clk`` pin (west edge, mid-height), and the spine goes on
-to the north band, where it clocks the egress spines and the register slices
-of that slice. ``reg_clk`` stays on the west edge and clocks the register
-port side of the bridge only. It is asynchronous to ``core_clk``.
+``core_clk`` enters on the south edge under slice 3 (see "Outline and
+pins"), at the balance point of the eight slices' clock pins. Its root
+buffer stands in the south band at the port, and an H-tree of three binary
+levels in the band, with equal wire and equal stages to every leaf, ends at
+the foot of each slice's west channel. From there a buffered spine climbs
+the channel. One stage drives the slice's ``core_clk`` pin (west edge, mid-
+height), and the spine goes on to the north band, where it clocks the egress
+spines and the register slices of that slice. ``reg_clk`` stays on the west
+edge and clocks the register port side of the bridge only. It is
+asynchronous to ``core_clk``.
 
 The port budgets below count from the mean clock arrival at the macro's
 registers, so the chip must clock the flops on the other side of these ports
@@ -506,5 +507,3 @@ Open items
 - The chip's bump array: the top's drop differs by about 0.3% between
   slices under a 50 um bump pitch, and a pattern set from the slice pitch
   evens it out but leaves the 50 um pitch (runs/14).
-- ``core_clk`` is an M5 pin on the south edge at x = 362.892 um, the
-  balance point of the trunk's leaves on this outline.

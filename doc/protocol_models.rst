@@ -274,19 +274,17 @@ Decisions where the specification is silent
   are written. The beat in S2 in that cycle still uses the old flags.
 - A tag for a channel that is not running is written like any other. With
   the proposed rule it is a stale tag and is dropped.
-- The counter goes from all ones back to 0 at the next multiframe start, and
-  only the exhausted flag stops the counter blocks. The specification could
-  instead hold the counter at all ones, which reads back more clearly.
+- The counter stays at all ones once it gets there, and the exhausted flag
+  stops the counter blocks (specification, "Counter blocks").
 - The engine's key is selected by channel and association number, so the
   same nonce and counter on another channel or association is no reuse.
 - Software writes a fresh nonce whenever it writes the nonce registers. The
   hardware cannot check this.
 - ``ks_valid`` is low for at least one cycle after ``ks_done``, so the slice
   sees a new rise for a request that is pending again. A request that
-  replaces a pending one changes ``ks_chan``, ``ks_assoc`` and ``ks_nonce``
-  while ``ks_valid`` stays high. The slice reads them only in the cycle in
-  which it applies the switchover, so this is safe, but the interface's rule
-  that they hold while ``ks_valid`` is high should make this exception.
+  replaces a pending one drops ``ks_valid`` for one cycle and raises it with
+  the new ``ks_chan``, ``ks_assoc`` and ``ks_nonce`` (interface, "Slice
+  ports").
 - The position flop resets to "no overhead beat left", so a commit after a
   reset does not wait for a frame. The model updates it as each beat enters
   S0, which gives the commit gate the same result as an update at the end of

@@ -506,10 +506,10 @@ holds the egress spines and the IV and tag register slices, with their pins on
 the north edge above their slice. The configuration bus runs along the south
 band and climbs each channel to its slice's west edge.
 
-The ``core_clk`` port is on the south edge under the middle of slice 3, at the
-balance point of the clock tree's leaves (x = 362.88 um, see Clock tree). It
-is an M5 pin, and slice 3's ``in_*`` pins keep 0.25 um clear of it on M3 and
-M5. Every channel holds standard-cell rows 6.368 um wide, with a 2 um halo to
+The ``core_clk`` port is on the south edge under the middle of slice 3, at
+the balance point of the clock tree's leaves (see Clock tree). It is an M5
+pin, and slice 3's ``in_*`` pins keep 0.25 um clear of it on M3 and M5.
+Every channel holds standard-cell rows 6.368 um wide, with a 2 um halo to
 the slices on both sides, for the clock spines and repeaters. The floorplan
 cuts these rows itself, because the tap inserter drops row pieces narrower
 than 14 um.

@@ -153,7 +153,7 @@ build/$(1)/5_eco.odb: build/$(1)/keys/eco.key
 	$$(call run,$(1),openroad -no_init -exit flow/eco.tcl,5_eco,$(SLICE_VIEWS))
 	@test -s $$@
 
-# Setup ECO by threshold voltage on the top's routed database (eco_vt.tcl).
+# Setup and hold ECO by threshold voltage on the top's routed database (eco_vt.tcl).
 # The slice's ECO leaves its setup in hand (+18.7 ps, runs/18), so its
 # finishing stage reads the ECO's database.
 $(call key_rule,$(1),vt,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_FINAL_LIBS) flow/eco_vt.tcl build/$(1)/5_eco.odb)

@@ -404,3 +404,9 @@ puts $report [format "top registers %.1f to %.1f ps; %d fine cells added, %d tak
   $all_low $all_high $balance_added $balance_removed $balance_short]
 close $report
 puts [exec cat $balance_report]
+
+# The SDC again, so that the port budgets count from the register at the
+# mean arrival of the balanced clock. Judged against the register chosen
+# before the balance, the top's ECO read hold +4.0 ps where its routed
+# result read -4.7 ps at FF on tag_data inputs (runs/24).
+read_constraints

@@ -1,4 +1,4 @@
-# Setup ECO by threshold voltage on the routed database
+# Setup and hold ECO by threshold voltage on the routed database
 #
 # The ECO stage repairs hold and slew on the extraction but not setup: on
 # the routed slice every form of repair_timing -setup crashed this build of
@@ -136,12 +136,92 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-puts $file [format "after: setup %.1f ps, hold %.1f ps; %d cells swapped to SLVT" \
-  [worst_slack -max] [worst_slack -min] [llength $swapped]]
+# Hold by threshold voltage: the ECO judges hold against the port budgets'
+# reference register as it chose it before its clock balance and new route,
+# and read on this database the reference moves (the top of runs/24 read
+# hold +4.0 ps in the ECO and -4.7 ps here, at FF on tag_data inputs). The
+# logic cells on paths under the hold margin go one flavour slower (SLVT to
+# LVT, LVT to RVT), which keeps every wire, and a swap whose cells then
+# carry a path under the setup margin goes back.
+proc slower_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base vt]} {
+    return ""
+  }
+  foreach pattern {ICG* DFF* SDF* DHL* DLL* ASYNC*} {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  set twin [$::db findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+set slowed {}
+set setup_floor [expr {min([worst_slack -max], $setup_margin)}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set round_swaps {}
+  foreach path $paths {
+    foreach inst [path_insts $path] {
+      set twin [slower_twin $inst]
+      if {$twin eq "" || [lsearch -index 0 $round_swaps $inst] >= 0} {
+        continue
+      }
+      set old [[$inst getMaster] getName]
+      $inst swapMaster $twin
+      lappend round_swaps [list $inst $old]
+    }
+  }
+  set changes [llength $round_swaps]
+
+  # setup: swaps on the paths of new setup misses go back
+  set reverted 0
+  if {[worst_slack -max] < $setup_floor} {
+    set back {}
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 10000 -endpoint_path_count 1] {
+      foreach inst [path_insts $path] {
+        if {$inst ni $back} {
+          lappend back $inst
+        }
+      }
+    }
+    set kept {}
+    foreach swap $round_swaps {
+      lassign $swap inst old
+      if {$inst in $back} {
+        $inst swapMaster [$::db findMaster $old]
+        incr reverted
+      } else {
+        lappend kept $swap
+      }
+    }
+    set round_swaps $kept
+  }
+  lappend slowed {*}$round_swaps
+  puts $file [format "hold round %d: %d paths under the margin, %d cells one flavour slower, %d taken back for setup; setup %.1f ps, hold %.1f ps" \
+    $round [llength $paths] $changes $reverted [worst_slack -max] [worst_slack -min]]
+  if {$changes == $reverted} {
+    break
+  }
+}
+
+puts $file [format "after: setup %.1f ps, hold %.1f ps; %d cells swapped to SLVT, %d cells one flavour slower for hold" \
+  [worst_slack -max] [worst_slack -min] [llength $swapped] [llength $slowed]]
 foreach swap $swapped {
   lassign $swap inst old
   puts $file "  [$inst getName] $old -> [[$inst getMaster] getName]"
 }
+foreach swap $slowed {
+  lassign $swap inst old
+  puts $file "  [$inst getName] $old -> [[$inst getMaster] getName] (hold)"
+}
 close $file
-puts "ECO: [llength $swapped] cells swapped to SLVT, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+puts "ECO: [llength $swapped] cells swapped to SLVT, [llength $slowed] slower for hold, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 write_db $build_dir/5_vt.odb

@@ -183,14 +183,18 @@ Each run is one entry of the bench's plusargs in design.json.
        before its switchover. Then, after a core reset, all 64 channels of
        slice 0 are walked through the counts: owed up to 15 and held there,
        stale to 14 by missing tags and to 15 by a disable, a stale tag
-       decided in the cycle of a swap, the held tags returned as late,
-       written and duplicate, and tags placed at offsets 0, 1 and 2. Every
-       channel also gets back one tag that missed its deadline by one swap,
-       while stale is still 1 and with no disable before it, and that tag
-       must count late. To reach the stop, the engine model holds 17 IVs of
-       each channel, more than the seven that the specification allows it.
-       ``+corrupt=walk``
-       damages the walk's own check. Last, after another core reset, every
+       decided in the cycle of a swap, and the held tags returned as late,
+       written and duplicate. Every channel also gets back one tag that
+       missed its deadline by one swap, while stale is still 1 and with no
+       disable before it, and that tag must count late. To reach the stop,
+       the engine model holds 17 IVs of each channel, more than the seven
+       that the specification allows it. ``+corrupt=walk`` damages the
+       walk's own check. Then all 512 channels are keyed and started, and
+       each gets its first two tags back late, after two swaps in a row
+       without a tag and with no disable in between. Both must count late
+       and neither may be placed, and the later tags are placed at offsets
+       0, 1 and 2. ``+corrupt=late`` damages the check of the placed tag
+       bytes. Last, after another core reset, every
        channel of every slice gets two tags that answer no IV, three cycles
        apart, and each slice's duplicate counter must read 128.
        ``+corrupt=stray`` damages the check that the two tags of each
@@ -215,8 +219,8 @@ Each run is one entry of the bench's plusargs in design.json.
      - Tags; Counter blocks; Key switchover
      - R2
 
-The counts run takes 46,699 core cycles, about as many as the workload,
-and 6.6 s of processor time in the top's latest bench check.
+The counts run takes 71,053 core cycles, the most of the twelve runs, and
+9.6 s of processor time in the top's latest bench check.
 
 The protocol models (doc/protocol_models.rst, section "Test cases for the
 bench") give eight cases. Cases 1, 2, 3, 5, 6 and 7 are in ``protocol``, case
@@ -342,12 +346,11 @@ frame *f* places tag bytes 4 *f* and 4 *f* + 1.
 
 The warm-up and the keys make the run longer. It takes 46,709 core cycles
 (217,248 with ``+slow_registers=1``). In the top's latest bench check it
-took 7.2 s of processor time, and the twelve runs took 30.6 s, under the
-40 s that the check aims at. The check before it gave 11.1 s and 39.6 s
-for the same workload, so the figures move with the load on the machine.
-The slice's bench check was last run before the counts run grew, and there
-the run took 12.3 s and the twelve runs 46.7 s. Other jobs shared the
-machine during these checks.
+took 6.4 s of processor time, and the twelve runs took 29.8 s, under the
+40 s that the check aims at. The slice's latest bench check gave 6.3 s and
+30.0 s. Earlier checks at the top gave up to 11.1 s and 39.6 s for the same
+workload, so the figures move with the load on the machine. Other jobs
+shared the machine during these checks.
 
 What is not reached
 -------------------
@@ -498,7 +501,7 @@ keyed. Five rounds cover every slice, for about 5,500 core cycles.
 Stray tags
 ~~~~~~~~~~
 
-After the walk, the counts run applies a core reset, after which no
+After the late tags, the counts run applies a core reset, after which no
 channel owes a tag. Channel by channel, the engine model of every slice
 then returns two tags that answer no IV, the second three cycles after the
 first. The specification counts both as duplicates, so each slice's
@@ -511,8 +514,8 @@ channels stay disabled, since a tag is judged against the counts alone.
 The sweep adds 536 core cycles to the counts run.
 
 This covers the class of mutant 95 and of the other owed bits inverted in
-the same way. A count that goes wrong only from four owed up is still
-reached on slice 0 alone, by the walk.
+the same way. Only the walk takes the owed count of every channel to four
+and beyond, and it runs on slice 0 alone.
 
 Results
 ~~~~~~~
@@ -556,35 +559,84 @@ even channels were disabled before their held tags came back. The odd
 channels, whose held tags come back with no disable, show such a mutant as
 one late tag too few.
 
-The walk now sends the first tag of every even channel 32 cycles after the
-channel's second swap, while that tag is the one stale tag, and in the
-walk's last three multiframes the first tag of every odd channel misses its
-deadline and comes back late, which checks the odd channels a second time.
-Each of these must count late, and the even channels' tag must not be
-placed. With the mutant, channel 16 of slice 0 places that tag in lane 23
-of its next multiframe, and ``TAG_MISSING`` and ``TAG_LATE`` read one
-short. The even channels now hold 16 tags, like the odd ones, so owed still
-stops at 15 on every channel. The run keeps its length, 46,699 core cycles
-against 46,768, since the walk's first wait now counts from the start of its
-traffic.
+The walk sends the first tag of every even channel 32 cycles after the
+channel's second swap, while that tag is the one stale tag, and the tag must
+count late and must not be placed. With mutant 13, channel 16 of slice 0
+places it in lane 23 of its next multiframe, and ``TAG_MISSING`` and
+``TAG_LATE`` read one short. The even channels hold 16 tags, like the odd
+ones, so owed still stops at 15 on every channel.
 
-The same inversion of each bit of the stale and owed counts in that select,
-on channels 0, 5, 16, 17, 40 and 63 of every slice, gives these results in
-the counts run.
+That left bit 0 of an even channel's owed count in the same select
+uncaught (channels 0, 16 and 40 were tried). The inverted bit first changes
+the compare at the second swap in a row without a tag, with three tags owed
+and one stale, and then leaves stale one short. It shows only when two late
+tags come back after that swap with no disable in between, and the walk's
+even channels got one. The walk also runs on slice 0 alone, while the top's
+mutant run puts its mutant in one slice.
 
-========================  ==================  ================
-inverted bit              channels            counts run
-========================  ==================  ================
-stale, bits 0 to 3        all six             fails
-owed, bits 1 to 3         all six             fails
-owed, bit 0               5, 17 and 63        fails
-owed, bit 0               0, 16 and 40        passes
-========================  ==================  ================
+The counts run therefore follows the walk with late tags on every channel
+of every slice. Slice 0 leaves the walk keyed on profile 2, whose tag bytes
+sit in lane 23 of beats 0 to 3, and the other seven slices get the same
+profile and a switchover and enable for each of their 64 channels. The
+four tag and IV counters are cleared, and all 512 channels run five-beat
+frames at *F* = 4 from their start into their fifth multiframe, with
+offsets cycling through 0, 1 and 2. The engine model keeps the first two tags of each channel until
+the swap of multiframe 2 has passed and then returns them one after the
+other. Both count late only if the swap of multiframe 0 (one tag owed)
+leaves stale at 0 and the swaps of multiframes 1 and 2 add one each, the
+second with three tags owed and one stale. Every slice must then read 128
+in ``TAG_MISSING`` and ``TAG_LATE`` and 0 in ``TAG_DUPLICATE`` and
+``IV_DROPPED``. The bench also records every tag taken at the tag port and
+the lane 23 bytes of every frame at the egress port, at the offset that the
+frame's SOF beat brought in. Multiframes 0 to 3 of every channel must carry
+0x00 there, and multiframe *m* from 4 on the tag of IV *m* − 2.
+``+corrupt=late`` damages that check.
 
-Bit 0 of the owed count on an even channel is still not caught, and channel
-16 passes the other eleven runs as well. It first changes the compare with
-three tags owed and one stale, at the second swap in a row without a tag,
-and then leaves stale one short. Two late tags would have to come back after
-that swap with no disable, and the walk's even channels get only one. The
-test also covers slice 0 alone, so in the top's mutant run, which puts a
-mutant in one slice, a mutant of this class in another slice can survive.
+Two late tags are the right number. With three, an inverted owed bit 2
+makes one tag stale too many at the swap of multiframe 0 and one too few
+at that of multiframe 3, so the counts agree again before the tags come
+back, and owed bit 2 on channels 0 and 16 passed the counts run in that
+form.
+
+The counts run grows from 46,699 to 71,053 core cycles, most of them for
+the 1,344 register writes that key the other seven slices. At the top it
+took 9.6 s of processor time and the twelve runs 29.8 s, against 6.4 s and
+26.1 s before, measured the same day on the same loaded machine.
+
+Each bit of the stale and owed counts was then inverted in that select on
+a copy of the RTL, in all eight slices as the slice's mutant run places a
+mutant, and in one slice other than 0 as the top's does. The counts run
+fails in every case.
+
+============================  ==========================================  ==============
+inverted bits                 place                                       caught in
+============================  ==========================================  ==============
+owed 0 to 3                   channels 0, 16 and 40 of all slices         late tags
+owed 0 to 3                   channels 5 and 17 of all slices             walk
+owed 0                        channel 63 of all slices                    walk
+owed 1 to 3                   channel 63 of all slices                    seven channels
+stale 0 to 3                  channels 0, 5, 16, 17, 40 and 63 of all     walk
+                              slices
+owed 0                        channel 16 of slice 5, 0 of slice 3 and     late tags
+                              40 of slice 7
+owed 0 to 3, stale 0 to 3     channel 16 of slice 6, 33 of slice 4 and    late tags
+                              2 of slice 2
+owed 0, stale 0 to 3          channel 63 of slice 1                       late tags
+owed 1 to 3                   channel 63 of slice 1                       seven channels
+============================  ==========================================  ==============
+
+In the late tags the first error is the egress check at the channel's
+first beat of multiframe 4, which carries bytes of the second late tag in
+lane 23 instead of those of IV 2 (channel 16 of slice 5, for example, at
+cycle 67,321). ``TAG_LATE`` then reads 127 and ``TAG_DUPLICATE`` 1 in that
+slice, and the check of the placed bytes fails too. In the walk the stale
+bits of the even channels fail at the egress check when the channel's
+stale tag is placed (about cycle 16,500), and the odd channels fail at
+slice 0's ``TAG_LATE`` read after the held tags, which gives 984 to 991
+instead of 992. Channel 63 is one of the seven channels that open the run,
+where an owed bit 1 to 3 fails the egress check at cycle 5,044.
+
+With the late tags in, the mutant run at the top catches all 30 drawn
+mutants and all 20 in control logic (one of each draw was proved
+equivalent and replaced). One of the 30 is counted caught because the runs
+hung. ``counts`` is the run that catches two of them.

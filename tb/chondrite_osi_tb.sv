@@ -348,6 +348,46 @@ module chondrite_osi_tb;
     end
   end
 
+  // Tags taken and tag bytes placed on every channel of every slice. The
+  // tag bytes are those of lane 23 in beats 0 to 3, moved up by the offset
+  // that the frame's SOF beat brought in.
+  localparam int LATE_TAGS = 2;
+  bit lane_watch;
+  bit [127:0] lane_tags [SLICES][CHANNELS][$];
+  bit [31:0] lane_frames [SLICES][CHANNELS][$];
+  bit [1:0] lane_offset [SLICES][CHANNELS];
+  bit [1:0] lane_offsets [SLICES][CHANNELS][$];
+  bit [1:0] lane_frame_offset [SLICES][CHANNELS];
+  int lane_beat [SLICES][CHANNELS];
+  bit [31:0] lane_word [SLICES][CHANNELS];
+
+  always @(posedge core_clk) begin
+    if (lane_watch) begin
+      for (int k = 0; k < SLICES; k++) begin
+        int c;
+        if (in_valid[k] && in_sof[k]) begin
+          c = in_chan[6*k +: 6];
+          if (in_just[2*k +: 2] != 2'd3) lane_offset[k][c] = in_just[2*k +: 2];
+          lane_offsets[k][c].push_back(lane_offset[k][c]);
+        end
+        if (tag_valid[k] && tag_ready[k]) lane_tags[k][tag_chan[6*k +: 6]].push_back(tag_data[128*k +: 128]);
+        if (out_valid[k]) begin
+          c = out_chan[6*k +: 6];
+          if (out_sof[k]) begin
+            lane_beat[k][c] = 0;
+            lane_frame_offset[k][c] = lane_offsets[k][c].size() > 0 ? lane_offsets[k][c].pop_front() : 2'd0;
+          end else if (lane_beat[k][c] >= 0) begin
+            lane_beat[k][c]++;
+          end
+          if (lane_beat[k][c] >= 0 && lane_beat[k][c] < 4) begin
+            lane_word[k][c][31 - 8 * lane_beat[k][c] -: 8] = out_data[256*k + 8*(23 + lane_frame_offset[k][c]) +: 8];
+            if (lane_beat[k][c] == 3) lane_frames[k][c].push_back(lane_word[k][c]);
+          end
+        end
+      end
+    end
+  end
+
   // register port checks
   always @(posedge reg_clk) begin
     bit low_before;
@@ -2105,6 +2145,7 @@ module chondrite_osi_tb;
     for (int k = 0; k < SLICES; k++) read_counters(k);
     for (int k = 0; k < SLICES; k++) check_reg(slice_address(k, REG_CHANNEL + 12'(4 * 44)));
     walk_counts();
+    late_tags();
     stray_tags();
     drain_models();
     iv_backlog();
@@ -2121,10 +2162,8 @@ module chondrite_osi_tb;
   // then disabled with 15 tags owed, and the held tags come back with no
   // beats running: the stale ones count late, one tag of each odd channel
   // is written, and the rest are duplicates. The odd channels are disabled
-  // after that, and every channel is keyed and enabled again for three
-  // multiframes. The even channels' tags are timely and place a tag byte in
-  // lane 23 of each overhead beat at offsets 0, 1 and 2, and the odd
-  // channels' first tag misses its deadline and comes back late.
+  // after that, and every channel is keyed and enabled again for the late
+  // tags that follow.
   task automatic walk_counts();
     bit [127:0] oh;
     bit [127:0] tag;
@@ -2134,15 +2173,11 @@ module chondrite_osi_tb;
     core_reset(18, 0.33);
     wait_cycles(6);
 
-    spread_profile(16, 0, insert_cap(), oh, tag);
-    for (int b = 0; b < 4; b++) begin
-      oh[32 * b + 23] = 0;
-      tag[32 * b + 23] = 1;
-    end
+    lane_profile(oh, tag);
     write_profile(0, 2, oh, tag, an_setting(1, 16));
     write_reg(ks_address(0, 1), 32'(rng.next()));
     for (int c = 0; c < CHANNELS; c++) begin
-      key_enable(c, 1'(c % 2));
+      key_enable(0, c, 1'(c % 2));
       engine[0].policy[c] = POLICY_KEEP;
       engine[0].delay_mode[c] = DELAY_MIN;
       traffic[0].just_mode[c] = JUST_CYCLE;
@@ -2192,7 +2227,7 @@ module chondrite_osi_tb;
     // even channels disabled with 15 tags owed, then the held tags back
     for (int c = 0; c < CHANNELS; c += 2) begin
       disable_channel(0, c, 2);
-      key_enable(c, 1'(c % 4 == 0));
+      key_enable(0, c, 1'(c % 4 == 0));
     end
     for (int c = 0; c < CHANNELS; c++) engine[0].release_held(c);
     while ((engine[0].queued > 0 || engine[0].valid) && cycle < max_cycles) wait_cycles(8);
@@ -2209,17 +2244,102 @@ module chondrite_osi_tb;
     // odd channels disabled with a tag arrived
     for (int c = 1; c < CHANNELS; c += 2) begin
       disable_channel(0, c, 2);
-      key_enable(c, 1'(c % 4 == 1));
+      key_enable(0, c, 1'(c % 4 == 1));
+    end
+  endtask
+
+  // Profile 2 of the walk: tag bytes in lane 23 of beats 0 to 3
+  function automatic void lane_profile(output bit [127:0] oh, output bit [127:0] tag);
+    spread_profile(16, 0, insert_cap(), oh, tag);
+    for (int b = 0; b < 4; b++) begin
+      oh[32 * b + 23] = 0;
+      tag[32 * b + 23] = 1;
+    end
+  endfunction
+
+  // Every channel of every slice runs from its start into its fifth
+  // multiframe, and its first two tags come back only after the swap of
+  // multiframe 2, with no disable in between. Both must count late, which
+  // they do only if the swap of multiframe 0 left stale at 0 and those of
+  // multiframes 1 and 2 each made one tag stale, the second with three tags
+  // owed and one stale. Every later tag is in time, so multiframe 4 is the
+  // first to place a tag, at offsets 0, 1 and 2. Slice 0 comes keyed from
+  // the walk, and the other slices are keyed here.
+  task automatic late_tags();
+    bit [127:0] oh;
+    bit [127:0] tag;
+    lane_profile(oh, tag);
+    for (int k = 1; k < SLICES; k++) begin
+      write_profile(k, 2, oh, tag, an_setting(1, 16));
+      write_reg(ks_address(k, 1), 32'(rng.next()));
+      for (int c = 0; c < CHANNELS; c++) key_enable(k, c, 1'(c % 2));
+      traffic[k].use_channels(0, CHANNELS, 5);
+      for (int c = 0; c < CHANNELS; c++) begin
+        traffic[k].position[c] = c % 5;
+        traffic[k].just_mode[c] = JUST_CYCLE;
+        traffic[k].just_value[c] = 2'(c % 3);
+        engine[k].delay_mode[c] = DELAY_MIN;
+      end
+      traffic[k].mode = TRAFFIC_ROUND;
+      traffic[k].valid_permille = 1000;
+      engine[k].ready_mode = READY_HIGH;
+      engine[k].spacing = 1;
     end
 
-    // timely tags, placed from the third multiframe on, and a late first
-    // tag on the odd channels
-    for (int c = 0; c < CHANNELS; c++) engine[0].policy[c] = c % 2 ? POLICY_LATE_ONCE : POLICY_NORMAL;
-    traffic_on(0);
-    wait_cycles(CHANNELS * 52 + LOOKAHEAD);
+    // counters cleared, two late tags per channel
+    for (int k = 0; k < SLICES; k++) begin
+      for (int i = CNT_MISSING; i <= CNT_DROPPED; i++) write_reg(slice_address(k, REG_LANE_OVERFLOW + 12'(4 * i)), 32'd0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        engine[k].policy[c] = POLICY_LATE_FIRST;
+        engine[k].late_first[c] = LATE_TAGS;
+        lane_tags[k][c].delete();
+        lane_frames[k][c].delete();
+        lane_offsets[k][c].delete();
+        lane_beat[k][c] = -1;
+      end
+    end
+
+    // Channel c starts within five rounds of 64 beats, so frame 18, the
+    // third of multiframe 4, has left after 100 rounds.
+    lane_watch = 1;
+    for (int k = 0; k < SLICES; k++) traffic_on(k);
+    wait_cycles(CHANNELS * 100 + LOOKAHEAD);
     traffic_off();
     wait_cycles(LOOKAHEAD + MAX_LATENCY + 40);
-    read_counters(0);
+    lane_watch = 0;
+
+    // each swap without a tag counts one missing
+    for (int k = 0; k < SLICES; k++) check_tag_counters(k, "late tags", CHANNELS * LATE_TAGS, CHANNELS * LATE_TAGS, 0, 0);
+    check_lane_tags();
+  endtask
+
+  // Multiframe m places the tag of IV m - 2 if that tag was in time and
+  // 0x00 bytes otherwise. The tags of a channel come back in IV order, and
+  // the late ones are its first.
+  task automatic check_lane_tags();
+    int shortest = 1000000;
+    int frames = 0;
+    int wrong = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (lane_frames[k][c].size() < shortest) shortest = lane_frames[k][c].size();
+        foreach (lane_frames[k][c][f]) begin
+          int iv = f / 4 - 2;
+          bit [31:0] seen = lane_frames[k][c][f];
+          bit [31:0] expected = '0;
+          if (iv >= LATE_TAGS && iv < lane_tags[k][c].size()) expected = lane_tags[k][c][iv][127 - 32 * (f % 4) -: 32];
+          if (iv >= LATE_TAGS && iv >= lane_tags[k][c].size()) osi_log::error($sformatf("late tags: slice %0d channel %0d took no tag for IV %0d", k, c, iv));
+          if (corrupt_now("late")) seen[0] = !seen[0];
+          frames++;
+          if (seen != expected) begin
+            wrong++;
+            if (wrong <= 8) osi_log::error($sformatf("late tags: slice %0d channel %0d frame %0d tag bytes %h, expected %h", k, c, f, seen, expected));
+          end
+        end
+      end
+    end
+    if (shortest < 19) osi_log::error($sformatf("late tags: a channel left only %0d frames, not the 19 up to multiframe 4's third", shortest));
+    $display("late tags: tag bytes of %0d frames checked, %0d wrong", frames, wrong);
   endtask
 
   // A tag that answers no IV counts as a duplicate. After a core reset every
@@ -2337,19 +2457,19 @@ module chondrite_osi_tb;
     wait_cycles(LOOKAHEAD + MAX_LATENCY + 40);
 
     read_counters(k);
-    check_backlog_counters(k);
+    check_tag_counters(k, "backlog", 14, 13, 0, 1);
     check_backlog_tags(tag_lanes);
     check_reg(slice_address(k, REG_CHANNEL + 12'(4 * c)));
   endtask
 
-  // 13 tags late, 14 swaps without a tag (tags 3 to 16) and one IV dropped
-  task automatic check_backlog_counters(input int k);
-    int expected [COUNTERS] = '{0, 14, 13, 0, 1, 0};
+  // tag and IV counters of one slice
+  task automatic check_tag_counters(input int k, input string what, input int missing, input int late, input int duplicate, input int dropped);
+    int expected [COUNTERS] = '{0, missing, late, duplicate, dropped, 0};
     string names [COUNTERS] = '{"LANE_OVERFLOW", "TAG_MISSING", "TAG_LATE", "TAG_DUPLICATE", "IV_DROPPED", "JUST_RESERVED"};
     for (int i = CNT_MISSING; i <= CNT_DROPPED; i++) begin
       bit [31:0] value;
       read_reg(slice_address(k, REG_LANE_OVERFLOW + 12'(4 * i)), value);
-      if (value != 32'(expected[i])) osi_log::error($sformatf("backlog: %s reads %0d, expected %0d", names[i], value, expected[i]));
+      if (value != 32'(expected[i])) osi_log::error($sformatf("slice %0d %s: %s reads %0d, expected %0d", k, what, names[i], value, expected[i]));
     end
   endtask
 
@@ -2389,11 +2509,11 @@ module chondrite_osi_tb;
     $display("backlog: tag bytes of %0d multiframes checked, %0d wrong", multiframes, wrong);
   endtask
 
-  // a disabled channel of slice 0 keyed at once, then enabled on profile 2
-  task automatic key_enable(input int c, input bit assoc);
-    write_reg(ks_address(0, 0), 32'(rng.next()));
-    request_switchover(0, c, assoc);
-    enable_channel(0, c, 2);
+  // a disabled channel keyed at once, then enabled on profile 2
+  task automatic key_enable(input int k, input int c, input bit assoc);
+    write_reg(ks_address(k, 0), 32'(rng.next()));
+    request_switchover(k, c, assoc);
+    enable_channel(k, c, 2);
   endtask
 
   // after the first reset from a random start
@@ -2558,6 +2678,7 @@ module chondrite_osi_tb;
     last_traffic_cycle = -1000;
     watch_slice = -1;
     watch_chan = 0;
+    lane_watch = 0;
     checked_beats = 0;
     checked_ivs = 0;
     max_cycles = 400000;

@@ -1963,6 +1963,7 @@ package osi_tb_pkg;
   localparam int POLICY_STRAY = 9;
   localparam int POLICY_TIMED = 10;
   localparam int POLICY_RUSH = 11;
+  localparam int POLICY_LATE_FIRST = 12;
 
   localparam int DELAY_SPAN = 0;
   localparam int DELAY_MIN = 1;
@@ -1993,6 +1994,7 @@ package osi_tb_pkg;
     int delay_mode [64];
     int spacing;
     int delta [64];
+    int late_first [64];
     tag_job_t jobs [64][$];
     bit valid;
     bit [5:0] chan;
@@ -2016,6 +2018,7 @@ package osi_tb_pkg;
         policy[c] = POLICY_NORMAL;
         delay_mode[c] = DELAY_SPAN;
         delta[c] = 0;
+        late_first[c] = 0;
         received[c] = 0;
       end
       valid = 0;
@@ -2113,6 +2116,16 @@ package osi_tb_pkg;
       if (policy[c] == POLICY_LATE_ONCE) begin
         job.policy = POLICY_LATE;
         policy[c] = POLICY_NORMAL;
+      end
+
+      // The first late_first tags all wait for the deadline of the last of
+      // them, so that they come back together after that many swaps in a row
+      // without a tag.
+      if (policy[c] == POLICY_LATE_FIRST) begin
+        job.policy = POLICY_LATE;
+        job.swaps = swaps + late_first[c] - 1;
+        late_first[c]--;
+        if (late_first[c] == 0) policy[c] = POLICY_NORMAL;
       end
       jobs[c].push_back(job);
       queued++;

@@ -98,67 +98,130 @@ setup +40.8 ps and hold -8.5 ps before the ECO. The slice's new outline is
 as tall as the plan's (207.36 um) and the slice pitch stays 93.312 um, so
 the top's die and floorplan keep their size.
 
-Detailed route converged to 0 violations in 7,045 s. The ECO stage's
-extraction of the routed top read setup +37.5 ps and hold -25.4 ps (FF),
-and the ECO began to repair 173 slew nets and 2,113 hold endpoints. The
-session ended before the ECO, the finishing stage and the views had
-finished, and their results were not kept.
+Detailed route converged to 0 violations in 7,045 s in the first session
+of this round, and the session ended during the ECO, whose results were not
+kept. The next session found an empty build folder and built both levels
+again from synthesis. The slice came out identical, to the figures above
+(setup +13.9 ps and hold +7.7 ps at the finishing stage), and so did the
+top up to detailed routing (5,501 hold buffers, global route setup +40.8 ps,
+0 violations after route).
 
-No signoff run and none of the own checks that read the final top have run
-on this layout. Until they have, the top's signed-off figures are those of
-runs/23, whose slices hold the three-bit counts.
+The ECO's first result missed hold. Its extraction read setup +37.5 ps and
+hold -25.4 ps, it placed 2,113 hold delay cells and 173 slew nets' buffers,
+and after its route it read hold +4.0 ps. The Vt stage, which reads the
+same database and parasitics, then read -4.7 ps at FF, and the finishing
+stage agreed:
+
+::
+
+   ff setup 298.5 ps hold -4.7 ps
+   0.0  250.7 v input external delay
+   251.4 v tag_data[714] (in)
+   308.2 v g_slice[5].u_spine.u_tag_skid.spare_data[74]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   -4.7   slack (VIOLATED)
+
+The port budgets count from the register at the mean clock arrival
+(``at_mean_arrival``), which is chosen when the SDC is read. The ECO read
+the SDC before its clock balance moved the top's register groups, so its
+hold repair counted from a reference that the balanced clock no longer had.
+On one database and one extraction, the ECO's reading and the Vt stage's,
+which reads the SDC afresh, differed by 8.7 ps. Two changes followed
+(d7840fa). The clock balance now
+reads the SDC again once it has moved the groups, and the ECO then placed
+2,908 hold delay cells, 254 slew buffers on 167 nets, and read hold
++4.3 ps after its route, where the Vt stage read +0.3 ps. That gap of
+4.0 ps remains and was not traced. The Vt stage also takes the logic cells on paths
+under its 10 ps hold margin one flavour slower (SLVT to LVT, LVT to RVT),
+which keeps every wire, and takes back a swap that costs setup. On the
+first ECO's result that pass took hold from -4.7 to -1.9 ps (846 cells),
+and on the second from +0.3 to +3.1 ps (233 cells, mostly the BUFx2 input
+buffers of the tag ports).
+
+The finishing stage read setup +41.0, +256.2 and +300.3 ps and hold
++24.2, +18.7 and +3.1 ps at SS, TT and FF. The top has 46,307 cells (taps
+and macros aside), 5.6% SLVT, 7,629.8 um2 of standard cells.
+
+``signoff run signoff/chondrite_osi.toml --record`` at 58d2bf4: **SIGNOFF
+PASS**, 29 passed (not applicable: frozen, antenna, rebuilt, faults,
+record), 116 minutes. Setup +41.0 ps at SS (``cfg_addr[4]`` to
+``u_bridge.result[21]``), hold +3.3 ps at FF in both modes (``tag_data[993]``
+to slice 7's tag skid register ``spare_data[97]``), port-register skew 44.0,
+33.5 and 33.1 ps at SS, TT and FF against 47.05 ps, IR drop 1.03% VDD and
+1.00% VSS, 437.7 mW, mutants 30 of 30 and 20 of 20.
+
+The own checks on both final layouts pass (scan shift through 40 chains of
+74,227 flops at the top and 4 of 7,978 in the slice, reset, utilization
+56.3%, slice channels, SLVT 10.8% and 5.6%, register clock-pin slew 49.0
+and 38.3 ps at TT, power sources, fault cases) except flat timing. Across
+both levels it reads setup +29.2 ps and hold +26.1 ps at SS and hold
++2.2 ps at FF, insertion delay 493.2, 400.2 and 355.9 ps, and skew 101.0,
+86.8 and 87.6 ps at SS, TT and FF. The skew at SS misses its 100 ps limit
+by 1.0 ps (see "Left open").
 
 Time
 ----
 
-Stage times of this session, on 15 cores and 47 GB (THREADS 8,
-DROUTE_THREADS 13). The slice's flow ran beside a CI run and several short
-bench simulations, and the top's beside the slice's signoff run, its
-mutant run and bench simulations, so each took longer than it would alone.
+Stage times on 15 cores and 47 GB (THREADS 8, DROUTE_THREADS 13). In the
+first session, the slice's flow ran beside a CI run and short bench
+simulations, and the top's beside the slice's signoff run, its mutant run
+and bench simulations. In the second, both levels were built from an
+empty build folder, with the slice's release run beside the top's flow and
+testbench simulations on three cores throughout.
 
-=====================================  ============  ==========================
-step                                   time          largest parts
-=====================================  ============  ==========================
-slice flow, synthesis to GDS           8,159 s       ECO 2,408 s, hold 2,173 s,
-                                                     route 1,783 s, tree 894 s
-slice views, three corners             161 s
-slice signoff, recorded run            42 min
-top flow, synthesis to global route    1,643 s       grid 445 s, placement 344 s
-top flow, detailed route               7,045 s       0 violations
-=====================================  ============  ==========================
+=====================================  ============  ============  ==========================
+step                                   first         second        largest parts (second)
+=====================================  ============  ============  ==========================
+slice flow, synthesis to GDS           8,159 s       3,585 s       ECO 1,004 s, route 991 s,
+                                                                   hold 826 s
+slice views, three corners             161 s         92 s
+slice signoff                          42 min        36 min        release run
+top flow, synthesis to global route    1,643 s       799 s         grid 258 s
+top flow, detailed route               7,045 s       2,999 s       0 violations
+top flow, ECO                          not ended     2,494 s and   the second with the SDC read
+                                                     2,789 s       again after the balance
+top flow, Vt, finishing, GDS                         245 s
+top handoff views                                    6 min
+top signoff, recorded run                            116 min
+own checks                                           about 60 min  flat timing 3 corners
+=====================================  ============  ============  ==========================
 
-The slice's flow took more than twice the 3,579 s of runs/23. The new count
-logic sets the slice's worst paths, so the tree stage's repair (583
-endpoints inside its margin) and the hold stage's repair (1,031 setup
-endpoints repaired around the hold buffers) ran longer, and at 56% the
-first detailed-route iteration found 12,592 violations. From an empty build
-folder, ``make signoff`` therefore now takes more than the six hours that
-runs/23 gave.
+The slice's flow took more than twice as long in the first session as in
+the second, on the same inputs and with the same result, so the jobs beside
+it, not the design, set most of that time. The second session's slice flow
+took 3,585 s against the 3,579 s of runs/23.
 
 Left open
 ---------
 
-- The top on the new slice: its flow from the ECO on (or from synthesis
-  where the build folder is lost), then
-  ``signoff run --record`` (about 110 minutes) and the own checks. Until
-  then the top's signed-off figures are those of runs/23, on the
-  three-bit counts.
-- Release of both levels on these layouts (``--release`` on each).
-- Mutants: with the counts run's late tags, the slice's mutant run catches
-  30 of 30 (``signoff run --only mutants`` at 7f364be). Inverting bit 0 of
-  the owed count of an even channel in the swap's compare is still not
-  caught by any run (tried by hand on channels 0, 16 and 40), and the new
-  checks cover slice 0 only (doc/testplan.rst, "Stale count in the swap's
-  compare").
+- Skew across the hierarchy at SS: 101.0 ps against 100 ps in
+  ``make check-flat`` (signoff/pending). The top's earliest register,
+  ``g_slice[0].u_spine.out_valid``, is clocked at 392.2 ps and the latest
+  slice flop at 493.2 ps. The clock balance's window (+130 to +220 ps after
+  the slice pins' mean) was set from the slices of runs/20, whose flops
+  came 147.8 to 220.0 ps after their pins. The new slice's tree is later
+  (latest 241.4 ps at the tree stage), so the window no longer holds the
+  top's registers within 100 ps of the latest slice flop. The next step is
+  a window moved up by the slice's later tree, then the ECO, the finishing
+  stage and the top's signoff again (about three hours).
+- Release of the top on this layout (``--release``), and new recorded runs
+  at both levels first: the counts run grew at f502462, after both
+  recorded runs, and the recorded figures hold the bench's length.
 - The slice's tree at the tree stage: latest 241.4 ps and spread 68.6 ps
   in the flow's report, against the plan's 250 and 60 ps (runs/13 read
-  228.5 and 58.0 ps); the flat figures of the final slice come with the
-  top's own checks.
+  228.5 and 58.0 ps).
+- The slice clock inputs are 18.2 ps apart at SS in flat timing, against
+  the plan's 15 ps (10.8 and 10.1 ps at TT and FF).
+- The ECO's hold reading after its route and the Vt stage's reading of the
+  same database still differ by 4.0 ps at FF, not traced.
 - CI passed at 54fb0d6 in 1,412 s beside the slice's flow and at fc71071
-  in 1,439 s beside the top's, over its 20-minute aim in both.
+  in 1,439 s beside the top's, over its 20-minute aim in both. The counts
+  run of f502462 adds about 3 s to each bench check.
 - The slice's setup margin fell from +24.2 to +14.3 ps and its hold at FF
-  from +7.4 to +5.1 ps; flat timing inside the slice has read 4 to 6 ps
-  worse hold than the slice alone.
-- Carried from runs/23: hold at FF on the top +0.8 ps, the slice clock
-  inputs 16.8 ps apart at SS (plan 15 ps), and the plan's port drive and
-  load not met at most slice pins.
+  from +7.4 to +5.1 ps. Flat timing reads hold +2.2 ps at FF across both
+  levels.
+- Carried from runs/23: the plan's port drive and load not met at most
+  slice pins, which the views' limits bound.
+- The top's report excerpts (runs/reports/chondrite_osi.txt, ``make
+  chondrite_osi-reports``) and the slice-pin margins in them are still those
+  of runs/23; they were not made again on this layout. The top's layout and
+  IR pictures (runs/images) are of this layout.

@@ -538,3 +538,36 @@ the numbered files in this folder.
      - 0 judged violations on 38 windows
      - 46,335 (1,718 hold buffers, 1,046 ECO delay cells, 176 ECO buffers)
      - 6,941.0 cells
+   * - same, slice released (24)
+     - osi_slice
+     - the same layout, rebuilt from empty to the same figures
+     - signoff --release at dd9a89b, SIGNOFF PASS (29 passed)
+     - +14.3
+     - 0
+     - +5.1 (FF, signoff)
+     - 0
+     - 0 judged violations on 38 windows
+     - 46,335
+     - 6,941.0 cells
+   * - same, top, first ECO (24)
+     - chondrite_osi
+     - RTL of aca8e4e, flow of 583b009, from synthesis
+     - finishing stage; not signed off
+     - +42.0
+     - 0
+     - -4.7 (FF, flow)
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted
+   * - same, top (24)
+     - chondrite_osi
+     - RTL of aca8e4e, flow of d7840fa, from synthesis
+     - signoff, SIGNOFF PASS (29 passed), recorded
+     - +41.0
+     - 0
+     - +3.3 (FF, func and shift, signoff)
+     - 0
+     - 0 judged violations on 459 windows (550,224 markers in rules that signoff does not judge)
+     - 46,307 with 5,501 hold buffers, 2,908 ECO delay cells, 254 ECO buffers
+     - 7,629.8 cells

@@ -495,13 +495,14 @@ sign-off run fails the target.
 Open items
 ----------
 
-- Signoff: both levels of release 1.1 pass their recorded runs and the
-  slice its release run (runs/23); the top's release run is given in the
-  README's release table.
-- Hold at FF is thin on the top: +0.8 ps in signoff, on the tag skid
-  registers of slice 0's spine (runs/23).
-- The eight slice clock pins spread by 16.8 ps at SS, over the plan's
-  15 ps (skew across both levels 86.4 ps, against 100 ps).
+- Signoff: on the layouts of runs/24, both levels pass their recorded
+  runs and the slice its release run; the top is not released (README,
+  release table).
+- Hold at FF is thin on the top: +3.3 ps in signoff, on the tag skid
+  registers of slice 7's spine (runs/24).
+- Skew across both levels is 101.0 ps at SS in flat timing, over its
+  100 ps limit, and the eight slice clock pins spread by 18.2 ps at SS,
+  over the plan's 15 ps (runs/24).
 - Most slice pins see a slower transition or a larger load than the
   slice's own signoff drove them with; see "Slice pins".
 - The chip's bump array: the top's drop differs by about 0.3% between

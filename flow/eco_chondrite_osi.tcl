@@ -11,13 +11,16 @@ set eco_slew_row_reach 12.0
 
 # Clock balance of the top's register groups on the routed clock
 # (clock_balance.tcl). The window is in ps after the slice pins' mean
-# arrival at SS. On the layout of runs/20 the slice pins' mean came at
-# 251.8 ps and the slices' own flops at 399.6 to 471.8 ps (flat timing at
-# SS), that is 147.8 to 220.0 ps after it. The window keeps the top's
-# registers within 90 ps below the slices' latest flop and not after it,
-# so that the skew across the hierarchy stays within 90 ps, against the 100 ps
-# limit at SS wherever the groups fit.
-set clock_balance_window {130.0 220.0}
+# arrival at SS. On the layout of runs/24 the slice pins' mean came at
+# 265.3 ps in the balance and the slices' own flops at 421.4 to 493.2 ps
+# in flat timing at SS, that is up to 228 ps after it; the top's register
+# groups on the spines (n0r to n7r) stood at 397.8 to 412.9 ps, so that the
+# skew across the hierarchy read 101.0 ps at SS against 100 ps. The window
+# ends at the slices' latest flop and begins 88 ps below it, so that the
+# top's registers stay within 88 ps of the slices' latest flop, against the
+# 100 ps limit at SS wherever the groups fit (flat timing read the spine
+# groups about 6 ps earlier than the balance did on runs/24).
+set clock_balance_window {140.0 228.0}
 # Columns first: fine cells at the foot of each early column, so that the
 # eight slice pins span the least that whole cells allow (on the routed
 # top of runs/20: 236.7 to 265.0 ps at SS before, 255.4 to 265.0 ps after,

@@ -212,6 +212,100 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
+# Slew by threshold voltage: the ECO judges slew on its extraction before
+# its own route, and that route can make a net slower. On the top of
+# runs/25 the readback select net11552 (a BUFx5 beside the config bridge,
+# driving 38 AO22 inputs of the nonce readback) read 320.2 ps at its far
+# loads at SS after the ECO's route, in signoff (322.1 ps at FF) and here
+# alike, against the cells' 320 ps limit. A net with a load pin over the
+# limit less slew_margin, at either corner, gets its driver's SLVT twin,
+# which keeps every wire; a swap that puts a path under the hold floor goes
+# back, and a pin still over the limit is named in the report.
+set slew_limit 320.0
+set slew_margin 10.0
+proc slew_over {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+      lappend pins [list $name $slew]
+    }
+  }
+  return $pins
+}
+set slew_swaps {}
+set slew_left {}
+foreach entry [slew_over [expr {$slew_limit - $slew_margin}]] {
+  lassign $entry name slew
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$pin eq ""} {
+    lappend slew_left "$name $slew ps (a port)"
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    lappend slew_left "$name $slew ps (driven by a port or a slice)"
+    continue
+  }
+  if {[lsearch -index 0 $slew_swaps $driver] >= 0} {
+    continue
+  }
+  set twin [slvt_twin $driver]
+  if {$twin eq ""} {
+    lappend slew_left "$name $slew ps ([$driver getName] [[$driver getMaster] getName] has no faster twin)"
+    continue
+  }
+  lappend slew_swaps [list $driver [[$driver getMaster] getName]]
+  $driver swapMaster $twin
+}
+set_max_transition $slew_limit [current_design]
+set slew_reverted 0
+if {[llength $slew_swaps] > 0 && [worst_slack -min] < $hold_floor} {
+  set back {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 10000 -endpoint_path_count 1] {
+    foreach inst [path_insts $path] {
+      if {$inst ni $back} {
+        lappend back $inst
+      }
+    }
+  }
+  set kept {}
+  foreach swap $slew_swaps {
+    lassign $swap inst old
+    if {$inst in $back} {
+      $inst swapMaster [$::db findMaster $old]
+      incr slew_reverted
+    } else {
+      lappend kept $swap
+    }
+  }
+  set slew_swaps $kept
+}
+set slew_after [slew_over $slew_limit]
+set_max_transition $slew_limit [current_design]
+puts $file [format "slew: %d drivers to SLVT for load pins over %.0f ps, %d taken back for hold; %d pins over %.0f ps after; setup %.1f ps, hold %.1f ps" \
+  [expr {[llength $slew_swaps] + $slew_reverted}] [expr {$slew_limit - $slew_margin}] $slew_reverted \
+  [llength $slew_after] $slew_limit [worst_slack -max] [worst_slack -min]]
+foreach entry $slew_after {
+  puts $file "  over the limit: [lindex $entry 0] [lindex $entry 1] ps"
+}
+foreach item $slew_left {
+  puts $file "  not swapped: $item"
+}
+lappend swapped {*}$slew_swaps
+
 puts $file [format "after: setup %.1f ps, hold %.1f ps; %d cells swapped to SLVT, %d cells one flavour slower for hold" \
   [worst_slack -max] [worst_slack -min] [llength $swapped] [llength $slowed]]
 foreach swap $swapped {

@@ -4,20 +4,20 @@ chondrite_osi,bench_latency_cycles,10
 chondrite_osi,bench_throughput_permille,1000
 chondrite_osi,bench_virus_end_ns,42623
 chondrite_osi,bench_virus_start_ns,40741
-chondrite_osi,cell_area_um2,7068.27
+chondrite_osi,cell_area_um2,7031.98
 chondrite_osi,core_area_um2,223569
 chondrite_osi,die_area_um2,224665
 chondrite_osi,excepted_endpoints,1348
 chondrite_osi,exceptions,15
-chondrite_osi,hold_slack_ns,0.003336
+chondrite_osi,hold_slack_ns,0.004781
 chondrite_osi,max_delays_ns,18.941
 chondrite_osi,multicycles,3
 chondrite_osi,period_ns,0.941
-chondrite_osi,power_mw,437.662
-chondrite_osi,setup_slack_ns,0.040981
+chondrite_osi,power_mw,437.556
+chondrite_osi,setup_slack_ns,0.045121
 chondrite_osi,synth_cells,24817
 chondrite_osi,timed_endpoints,46103
-chondrite_osi,wire_length_um,771724
+chondrite_osi,wire_length_um,771357
 osi_slice,bench_cycles,46709
 osi_slice,bench_latency_cycles,10
 osi_slice,bench_throughput_permille,1000

@@ -571,3 +571,14 @@ the numbered files in this folder.
      - 0 judged violations on 459 windows (550,224 markers in rules that signoff does not judge)
      - 46,307 with 5,501 hold buffers, 2,908 ECO delay cells, 254 ECO buffers
      - 7,629.8 cells
+   * - skew across the hierarchy, top (25)
+     - chondrite_osi
+     - RTL of aca8e4e, routed database of runs/24, ECO of 9e19b6d, Vt stage of 0281563
+     - signoff, SIGNOFF PASS (29 passed), recorded
+     - +45.1
+     - 0
+     - +4.8 (FF, func and shift, signoff)
+     - 0
+     - 0 judged violations on 459 windows (550,283 markers in rules that signoff does not judge)
+     - 45,798 with 5,501 hold buffers, 2,384 ECO delay cells, 254 ECO buffers
+     - 7,593.5 cells

@@ -145,31 +145,32 @@ over every flop and SRAM clock pin of both levels.
      - measured
    * - top port to each slice pin
      - 300 ps
-     - at most 290.9 ps at SS, flat on the final layouts (runs/23; the
+     - at most 280.2 ps at SS, flat on the final layouts (runs/25; the
        inputs of the slices' clock root buffers)
    * - spread of the eight slice pins
      - 15 ps
-     - 16.8, 11.6 and 13.3 ps at SS, TT and FF, flat on the final layouts
-       (runs/23), after the ECO's fine cells at the feet of the columns;
-       over the 15 ps at SS (14.0 ps in runs/21); routed without those
-       cells the pins spread by about 30 ps at SS (runs/20, runs/21)
+     - 18.1, 10.7 and 7.3 ps at SS, TT and FF (262.1 to 280.2 ps at SS),
+       flat on the final layouts (runs/25), after the ECO's fine cells at
+       the feet of the columns; over the 15 ps at SS (14.0 ps in runs/21);
+       routed without those cells the pins spread by about 30 ps at SS
+       (runs/20, runs/21)
    * - slice pin to every flop and SRAM clock pin
      - 250 ps
-     - 228.5 ps at the slice's tree stage (runs/13); the final slice's own
-       flops spread over 41.8 ps at SS (runs/21)
+     - 241.4 ps, spread 68.6 ps, at the slice's tree stage (the flow's
+       report, runs/24)
    * - insertion delay, top port to every sink, SS (550 ps planned)
      - 600 ps
-     - 496.2 ps, flat on the final layouts of both levels (runs/23)
+     - 492.6 ps, flat on the final layouts of both levels (runs/25)
    * - insertion delay, TT and FF
      - 600 ps
-     - 398.6 and 350.9 ps, flat on the final layouts (runs/23)
+     - 399.8 and 353.3 ps, flat on the final layouts (runs/25)
    * - skew at each corner (15 ps between slice pins, 60 ps inside a slice, 25 ps in hand)
      - 100 ps
-     - 86.4, 75.8 and 77.5 ps at SS, TT and FF, flat on the final layouts
-       (runs/23)
+     - 89.3, 79.8 and 79.7 ps at SS, TT and FF, flat on the final layouts
+       (runs/25)
    * - register clock pin slew, TT
      - 60 ps
-     - slice 46.5 ps, top 38.2 ps (runs/23)
+     - slice 49.0 ps, top 38.2 ps (runs/25)
 
 Port budgets
 ------------
@@ -257,12 +258,12 @@ The slice is signed off with every input driven by a ``BUFx2_ASAP7_75t_R``
 and every output loaded with 4 fF (the plan's port drive and load). The top
 cannot hold its slice pins to that: its spine and register-slice flops and
 the configuration wires up the channels drive the inputs, and the outputs
-see the top's wires. On the final top of runs/23, 4,229 of
-4,232 slice input pins are slower than the BUFx2 transition at that pin
-(11 ps or so at SS), and 853 of 3,384 outputs see more than
-4 fF. What the slice's signoff covers at other transitions and loads is
-therefore carried in its views as limits, which the top's timing judges
-(signoff's electrical check at the top reads them):
+see the top's wires. On the final top of runs/25, all 4,232 slice
+input pins are slower than the BUFx2 transition at that pin (11 ps or so
+at SS), and 2,128 of 3,384 outputs see more than 4 fF at SS. What the
+slice's signoff covers at other transitions and loads is therefore
+carried in its views as limits, which the top's timing judges (signoff's
+electrical check at the top reads them):
 
 - each data input's ``max_transition`` is the largest transition at the pin
   at which every load that the pin drives inside the slice stays within
@@ -286,7 +287,7 @@ ideal transition, so the timing of a slice input at the top's transition
 is measured flat, with both netlists and parasitics (``make check-flat``),
 not by the views.
 
-Measured on the final top of runs/23 (``make chondrite_osi-reports``, the
+Measured on the final top of runs/25 (``make chondrite_osi-reports``, the
 flow's extraction, mode func):
 
 .. list-table::
@@ -297,21 +298,20 @@ flow's extraction, mode func):
      - worst input transition
      - worst output load
    * - SS
-     - 245.8 ps at ``g_slice[0].u_slice/ks_nonce[2]`` (limit 319.5 ps); least
-       margin 57.9 ps at ``g_slice[7].u_slice/ks_valid`` (225.5 against
-       283.4 ps)
-     - 30.2 fF at ``g_slice[3].u_slice/cfg_rdata[18]`` (limit 92.16 fF)
+     - 239.5 ps at ``g_slice[5].u_slice/cfg_wdata[19]`` (limit 319.4 ps),
+       also the least margin (79.9 ps)
+     - 35.3 fF at ``g_slice[1].u_slice/scan_out[2]`` (limit 92.2 fF)
    * - TT
-     - 228.2 ps at ``g_slice[7].u_slice/cfg_wdata[27]`` (limit 319.4 ps);
-       least margin 87.7 ps at ``g_slice[7].u_slice/ks_valid``
-     - 30.2 fF at ``g_slice[3].u_slice/cfg_rdata[18]``
+     - 211.6 ps at ``g_slice[7].u_slice/cfg_wdata[27]`` (limit 319.5 ps),
+       also the least margin (107.9 ps)
+     - 35.3 fF at ``g_slice[1].u_slice/scan_out[2]``
    * - FF
-     - 225.1 ps at ``g_slice[7].u_slice/cfg_wdata[27]`` (limit 319.5 ps),
-       also the least margin (94.4 ps)
-     - 30.3 fF at ``g_slice[3].u_slice/cfg_rdata[18]``
+     - 208.2 ps at ``g_slice[7].u_slice/cfg_wdata[27]`` (limit 319.6 ps),
+       also the least margin (111.4 ps)
+     - 35.3 fF at ``g_slice[1].u_slice/scan_out[2]``
 
 No slice pin is over its limit at any corner. Against the plan's port drive
-and load, 4,229 inputs and 853 outputs at SS are outside what the slice's
+and load, 4,232 inputs and 2,128 outputs at SS are outside what the slice's
 own signoff ran at; their timing is flat timing's (above), and their
 electrical effect inside the slice is what the limits bound.
 
@@ -346,8 +346,8 @@ The figures are static drops at TT (0.70 V) at the power of the workload run
 described below. Drop ahead of the bump pads (package, bumps and the chip's
 own distribution) is not part of them and must be budgeted by the chip.
 Measured at the virus power: slice 0.498% VDD and 0.466% VSS (runs/24),
-top 1.011% VDD and 0.963% VSS (runs/23, signoff's recorded run, on the
-slices of that run), 1.51% in all against 2.4%.
+top 1.029% VDD and 0.998% VSS (runs/25, signoff's release run, on the
+slices of runs/24), 1.53% in all against 2.4%.
 
 The macro's grid ends in M9 as eight fingers of 2 um, 1 um apart, centred
 under each bump column, with VDD and VSS columns alternating every 25 um (M9
@@ -371,8 +371,8 @@ divided by 75 (for example, 500 mW at 0.70 V draws 0.71 A, or 9.5 mA a site).
 power at the virus load (TT)          figure
 ====================================  ==========================================
 slice (``osi_slice``)                 51.60 mW (signoff's power check, runs/24)
-top, slices included                  430.9 mW (signoff's power check, runs/23)
-current per VDD site                  0.616 A over 75 sites, 8.2 mA a site
+top, slices included                  437.6 mW (signoff's power check, runs/25)
+current per VDD site                  0.625 A over 75 sites, 8.3 mA a site
 ====================================  ==========================================
 
 Power virus
@@ -495,14 +495,14 @@ sign-off run fails the target.
 Open items
 ----------
 
-- Signoff: on the layouts of runs/24, both levels pass their recorded
-  runs and the slice its release run; the top is not released (README,
-  release table).
-- Hold at FF is thin on the top: +3.3 ps in signoff, on the tag skid
-  registers of slice 7's spine (runs/24).
-- Skew across both levels is 101.0 ps at SS in flat timing, over its
-  100 ps limit, and the eight slice clock pins spread by 18.2 ps at SS,
-  over the plan's 15 ps (runs/24).
+- Signoff: on the layouts of runs/25, both levels pass their recorded
+  runs and their release runs (README, release table).
+- Hold at FF is thin on the top: +4.8 ps in signoff, on the tag skid
+  registers of slice 4's spine, and +2.5 ps in flat timing across both
+  levels (runs/25).
+- The eight slice clock pins spread by 18.1 ps at SS, over the plan's
+  15 ps; skew across both levels is within its limit at every corner
+  (runs/25).
 - Most slice pins see a slower transition or a larger load than the
   slice's own signoff drove them with; see "Slice pins".
 - The chip's bump array: the top's drop differs by about 0.3% between

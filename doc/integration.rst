@@ -157,7 +157,8 @@ over every flop and SRAM clock pin of both levels.
    * - slice pin to every flop and SRAM clock pin
      - 250 ps
      - 241.4 ps, spread 68.6 ps, at the slice's tree stage (the flow's
-       report, runs/24)
+       report, runs/24); the plan's 60 ps missed, skew across both levels
+       within its 100 ps
    * - insertion delay, top port to every sink, SS (550 ps planned)
      - 600 ps
      - 492.6 ps, flat on the final layouts of both levels (runs/25)
@@ -503,6 +504,9 @@ Open items
 - The eight slice clock pins spread by 18.1 ps at SS, over the plan's
   15 ps; skew across both levels is within its limit at every corner
   (runs/25).
+- The slice's sinks spread by 68.6 ps at its tree stage, over the plan's
+  60 ps share; skew across both levels is within its limit at every corner
+  (runs/24, runs/25).
 - Most slice pins see a slower transition or a larger load than the
   slice's own signoff drove them with; see "Slice pins".
 - The chip's bump array: the top's drop differs by about 0.3% between

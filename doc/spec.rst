@@ -542,8 +542,9 @@ within 20 um and drives that group directly, sized to it (ICGx1 up to four
 registers, ICGx4 up to 16). The free registers get BUFx8 leaf buffers of the
 same reach, and each memory clock pin (25 fF) a BUFx16f of its own, so the
 memories join the register tree. The builder then balances the 830 leaves.
-At the tree stage the latest sink is 228.5 ps after the slice pin and the
-sinks spread over 58.0 ps. Each scan enable net that the copies overload
+At the tree stage the latest sink is 241.4 ps after the slice pin and the
+sinks spread over 68.6 ps, over the 60 ps share; skew across both levels
+stays within 100 ps. Each scan enable net that the copies overload
 gets a buffer for every group of at most 24 pins. The flops and clock gates
 are LVT and the clock buffers SLVT. SLVT is at most 25% of the cells at
 each level.

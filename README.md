@@ -35,7 +35,8 @@ stage's slew pass of 0281563.
   flat timing across the hierarchy included (skew 89.3 ps at SS against
   100 ps). signoff/pending is empty.
 - Open: the slice clock inputs 18.1 ps apart at SS against the plan's
-  15 ps; hold at FF thin (+4.8 ps in signoff, +2.5 ps flat); the other
+  15 ps; the slice's sinks spread 68.6 ps at its tree stage against the
+  plan's 60 ps; hold at FF thin (+4.8 ps in signoff, +2.5 ps flat); the other
   items of runs/25, "Left open".
 - CI (`.ci/run`, which calls `make ci`) passed at 0281563 in 762 s, in a
   fresh clone with an empty HOME.
@@ -53,7 +54,7 @@ final layouts.
 | hold, SS, TT and FF | slack >= 0 | slice +5.1 ps (FF); top +4.8 ps (FF); flat +26.2 ps at SS, +2.5 ps at FF | runs/24, runs/25 |
 | insertion delay across levels | at most 600 ps | 492.6, 399.8, 353.3 ps at SS, TT, FF | `make check-flat`, runs/25 |
 | skew across levels | within 100 ps | 89.3, 79.8, 79.7 ps at SS, TT, FF | `make check-flat`, runs/25 |
-| slice tree, pin to sinks at SS | at most 250 ps, spread 60 ps | latest 241.4 ps, spread 68.6 ps at the tree stage (the flow's report, runs/24); flat, the latest slice flop at 492.6 ps at SS, with the slices' clock inputs at 262.1 to 280.2 ps (runs/25) | runs/24, runs/25 |
+| slice tree, pin to sinks at SS | at most 250 ps, spread 60 ps | latest 241.4 ps, spread 68.6 ps at the tree stage (the flow's report, runs/24; the plan's 60 ps missed, skew across the hierarchy within its 100 ps); flat, the latest slice flop at 492.6 ps at SS, with the slices' clock inputs at 262.1 to 280.2 ps (runs/25) | runs/24, runs/25 |
 | top trunk to the slice pins | at most 300 ps, within 15 ps | at most 280.2 ps at SS; 18.1, 10.7, 7.3 ps apart at SS, TT, FF (the plan's 15 ps missed at SS) | `make check-flat`, runs/25 |
 | clock slew | 60 ps at TT | slice 49.0 ps; top 38.2 ps at the register clock pins | `make check-clock-slew`, runs/24, runs/25 |
 | port-register skew | signoff's 47.05 ps of the mean | slice 20.6 ps; top 34.0, 26.2, 26.7 ps at SS, TT, FF | runs/24, runs/25 |
